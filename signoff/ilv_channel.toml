@@ -80,3 +80,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["out_slot[16]", "out_slot[17]", "out_slot[18]", "out_slot[19]"]
+reason = "slots 16 to 19 of each symbol are guard slots and never carry a pulse"

@@ -146,8 +146,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export ILV_SDC_FILE           = $(SDC_FILE)
 
 # Hold inside a block reads a few ps worse in the top's flat timing than in
-# the block alone, so hold is repaired to 15 ps of slack.
+# the block alone, so hold is repaired to 15 ps of slack. At 20 ps the
+# repair ran out of buffers (RSZ-0060, 2,048 inserted).
 export HOLD_SLACK_MARGIN      = 15
+
+# Repair leaves a fifth of each slew limit spare; at the full limit, routed
+# wires took eleven interleaver pins up to 327 ps against 320.
+export SLEW_MARGIN            = 20
 
 # --------------------------------------------------------------------------
 # Routing
@@ -158,6 +163,6 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 export MIN_CLK_ROUTING_LAYER  = M5
 
-# Global routing holds signals to M2 to M5, so that M6 carries the clock
-# trunks (pre_global_route.tcl), and restores M6 for detailed routing.
+# Global routing limits signals to M2 to M5 while it places the clock
+# trunks (pre_global_route.tcl); M6 is restored for detailed routing.
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl

@@ -4,10 +4,11 @@
 
 # The tree builder clusters the registers behind each pointer gate by load
 # alone. A group's pointers spread over 70 um of the datapath, so its leaf
-# nets reached 50 um and their clock slew 89 ps at the typical corner
-# (sign-off allows 60). Below each gate's root buffer, the builder's buffers
-# and dummy loads are removed, and the registers are split by location into
-# clusters of at most eight, each with a leaf buffer at its middle.
+# nets reached 50 um, with buffers up to 45 um from their registers, and
+# clock slew 89 ps at the typical corner (sign-off allows 60). Below each
+# gate's root buffer, the builder's buffers and dummy loads are removed,
+# and the registers are split by location into clusters of at most eight,
+# each with a leaf buffer at its middle.
 set block        [ord::get_db_block]
 set master       [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set cluster_size 8
@@ -19,20 +20,6 @@ proc output_net {inst} {
     }
   }
   return "NULL"
-}
-
-proc nearest {x y centers} {
-  set best 0
-  set best_distance {}
-  for {set k 0} {$k < [llength $centers]} {incr k} {
-    lassign [lindex $centers $k] center_x center_y
-    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $k
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 
 set index 0
@@ -93,36 +80,39 @@ foreach gate [$block getInsts] {
     $sink disconnect
   }
 
-  # Clusters, seeded evenly along x and refined by nearest center
+  # Clusters: the registers split at the middle x into two columns, each cut
+  # along y into runs of at most eight. A run spans half the group's width
+  # on its leaf net, which may use M2 to M4, and the root net then crosses
+  # only half the width on M6, where the trunks of all 16 groups compete.
   set points {}
   foreach sink $sinks {
     lassign [[$sink getInst] getLocation] x y
     lappend points [list $sink $x $y]
   }
-  set count [expr {max(1, ([llength $points] + $cluster_size - 1) / $cluster_size)}]
-  set by_x [lsort -integer -index 1 $points]
-  set centers {}
-  for {set k 0} {$k < $count} {incr k} {
-    lappend centers [lrange [lindex $by_x [expr {int(($k + 0.5) * [llength $by_x] / $count)}]] 1 2]
-  }
-  for {set pass 0} {$pass < 20} {incr pass} {
-    set members [lrepeat $count {}]
-    foreach point $points {
-      set k [nearest [lindex $point 1] [lindex $point 2] $centers]
-      lset members $k [concat [lindex $members $k] [list $point]]
-    }
+  set by_x    [lsort -integer -index 1 $points]
+  set half    [expr {([llength $by_x] + 1) / 2}]
+  set members {}
+  foreach column [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+    if {![llength $column]} continue
+    set by_y  [lsort -integer -index 2 $column]
+    set count [expr {([llength $by_y] + $cluster_size - 1) / $cluster_size}]
     for {set k 0} {$k < $count} {incr k} {
-      set group [lindex $members $k]
-      if {![llength $group]} continue
-      set sum_x 0
-      set sum_y 0
-      foreach point $group {
-        incr sum_x [lindex $point 1]
-        incr sum_y [lindex $point 2]
-      }
-      lset centers $k [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set from [expr {$k * [llength $by_y] / $count}]
+      set to   [expr {($k + 1) * [llength $by_y] / $count - 1}]
+      lappend members [lrange $by_y $from $to]
     }
   }
+  set centers {}
+  foreach group $members {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    lappend centers [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  }
+  set count [llength $members]
 
   # Leaf buffers
   set leaves 0
