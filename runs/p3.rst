@@ -13,8 +13,7 @@ Run P2 missed the clock slew at the typical corner on 68 row-pointer flops
 (89 ps against 60) and the data slew on two interleaver pins (335 and 327 ps
 against 320). Three flow changes followed, and the partition was taken again
 from the clock tree through detailed routing, fill, GDS and its abstract
-views. The flow of this run is the one committed with this record.
-
+views, with the flow committed with this record (f0ada89). The changes:
 
 - ``gated_branches.tcl``: the registers behind each pointer clock gate are
   split at their middle x into two columns and cut along y into runs of at

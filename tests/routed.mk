@@ -1,0 +1,23 @@
+# ==========================================================================
+# routed.mk  Yield rules on the routed databases
+# ==========================================================================
+
+# Included by the top Makefile after the flow fragments; paths count from
+# the repository root. Neither target rebuilds its database.
+ROUTED_WORK         ?= build/checks/routed
+ROUTED_CHANNEL_ODB  ?= build/ilv_channel/results/asap7/ilv_channel/base/6_final.odb
+ROUTED_TOP_ODB      ?= build/ilv_top/results/asap7/ilv_top/base/6_final.odb
+
+.PHONY: check-routed check-routed-channel check-routed-top
+
+check-routed: check-routed-channel check-routed-top
+
+check-routed-channel:
+	mkdir -p $(ROUTED_WORK)
+	ILV_LEVEL=ilv_channel ILV_CONFIG=flow/ilv_channel/config.mk ILV_ODB=$(ROUTED_CHANNEL_ODB) \
+	  openroad -exit -no_splash -threads 4 scripts/check_routed.tcl | tee $(ROUTED_WORK)/ilv_channel.log
+
+check-routed-top:
+	mkdir -p $(ROUTED_WORK)
+	ILV_LEVEL=ilv_top ILV_CONFIG=flow/ilv_top/config.mk ILV_ODB=$(ROUTED_TOP_ODB) \
+	  openroad -exit -no_splash -threads 4 scripts/check_routed.tcl | tee $(ROUTED_WORK)/ilv_top.log
