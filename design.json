@@ -19,6 +19,7 @@
     "rtl/ilv_channel.sv",
     "rtl/ilv_sync.sv",
     "rtl/ilv_reset_sync.sv",
+      "rtl/ilv_reset_stage.sv",
     "rtl/ilv_ingress.sv",
     "rtl/ilv_egress.sv",
     "rtl/ilv_ahb_regs.sv",

@@ -36,6 +36,7 @@
     "files": [
       "rtl/ilv_sync.sv",
       "rtl/ilv_reset_sync.sv",
+      "rtl/ilv_reset_stage.sv",
       "rtl/ilv_ingress.sv",
       "rtl/ilv_egress.sv",
       "rtl/ilv_ahb_regs.sv",

@@ -58,10 +58,14 @@ Both clocks must therefore run while a reset is asserted.
 
 ``rst_core_n`` enters ``ilv_reset_sync``, whose two stages are asserted
 asynchronously and released by ``clk_core``. In mode ``shift``, ``scan_mode``
-holds its output inactive. The synchronized reset clears the top's core-domain
-flip-flops and feeds a two-stage pipeline that drives ``rst_n`` of all eight
-partitions. Because the pipeline has the same depth to each partition, the eight
-commutators restart in the same cycle.
+holds its output inactive. The synchronized reset feeds a two-stage pipeline
+whose second stage is copied beside each unit that it clears: one copy for each
+partition's ``rst_n``, each ingress FIFO, each strip column and each egress
+channel, one for the ingress pins and credits and one for the handshakes. The
+copies are kit flip-flops, because synthesis merges equal registers, and one
+merged stage drove about 3,900 synchronous resets across the die in the trial
+run. Every copy has the same depth, so the top's flip-flops and the eight
+commutators leave reset in the same cycle.
 
 A core-domain ready register is cleared by the synchronized reset and set once
 all eight partitions report ``sts_active``. It drives ``ing_active``
@@ -390,6 +394,7 @@ ilv_ahb_regs      AHB-Lite slave and the fabric registers
 ilv_config_sync   handshake of the enables into the core domain
 ilv_status_sync   handshake of status events and counter snapshots into the fabric
 ilv_reset_sync    core reset synchronizer, two kit flip-flops
+ilv_reset_stage   local copy of the reset pipeline's second stage, a kit flip-flop
 ilv_sync          two-stage bit synchronizer of kit flip-flops
 ilv_clock_gate    wrapper of a kit ICG cell, test enable on ``scan_en``
 ================  ==================================================================
@@ -403,7 +408,10 @@ enables are carried back to the partitions in the same way.
 
 The framer's words are registered at the pins and pass two stages along the
 north strip to the FIFO of their channel, which holds 4 words above the
-channel's column. The ingress keeps a count of each channel's unused credits,
+channel's column. The words are addressed by write and read pointers, each
+written through its own clock gate, and the partition reads the word under the
+read pointer. A pop thus moves only the read pointer, and the partition's
+``in_ready`` selects no data. The ingress keeps a count of each channel's unused credits,
 returns one credit pulse for each word that the partition takes, and drops and
 flags a word beyond the count.
 

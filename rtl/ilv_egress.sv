@@ -4,7 +4,7 @@
 
 module ilv_egress (
   input  logic             clk_core,
-  input  logic             rst_n,
+  input  logic             rst_stage_n,
   input  logic [7:0][19:0] out_slot,
   input  logic [7:0]       out_mark,
   input  logic [7:0]       out_row0,
@@ -18,33 +18,36 @@ module ilv_egress (
   localparam int STAGES   = 3;
   localparam int BITS     = SLOTS + 2;
 
-  logic [STAGES-1:0][CHANNELS-1:0][BITS-1:0] stage;
-
   // ---------------------------------------------------------------------------
   // Retiming stages
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      stage <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        stage[0][c] <= {out_row0[c], out_mark[c], out_slot[c]};
-      end
-      for (int s = 1; s < STAGES; s++) begin
-        stage[s] <= stage[s-1];
+  // Each channel's stages have their own reset copy, beside them at the
+  // south edge.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic                        channel_rst_n;
+    logic [STAGES-1:0][BITS-1:0] stage;
+
+    ilv_reset_stage u_reset_stage (
+      .clk         (clk_core),
+      .reset_in_n  (rst_stage_n),
+      .reset_out_n (channel_rst_n)
+    );
+
+    always_ff @(posedge clk_core) begin
+      if (!channel_rst_n) begin
+        stage <= '0;
+      end else begin
+        stage[0] <= {out_row0[c], out_mark[c], out_slot[c]};
+        for (int s = 1; s < STAGES; s++) begin
+          stage[s] <= stage[s-1];
+        end
       end
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Pins
-  // ---------------------------------------------------------------------------
-
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_pin
-    assign egr_slot[c*SLOTS +: SLOTS] = stage[STAGES-1][c][SLOTS-1:0];
-    assign egr_mark[c]                = stage[STAGES-1][c][SLOTS];
-    assign egr_row0[c]                = stage[STAGES-1][c][SLOTS+1];
+    assign egr_slot[c*SLOTS +: SLOTS] = stage[STAGES-1][SLOTS-1:0];
+    assign egr_mark[c]                = stage[STAGES-1][SLOTS];
+    assign egr_row0[c]                = stage[STAGES-1][SLOTS+1];
   end
 
 endmodule

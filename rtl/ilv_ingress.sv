@@ -4,7 +4,7 @@
 
 module ilv_ingress (
   input  logic             clk_core,
-  input  logic             rst_n,
+  input  logic             rst_stage_n,
   input  logic             scan_en,
   input  logic             ing_valid,
   input  logic [2:0]       ing_channel,
@@ -28,6 +28,7 @@ module ilv_ingress (
   // Signals
   // ---------------------------------------------------------------------------
 
+  logic                          rst_n;
   logic                          pin_valid;
   logic [2:0]                    pin_channel;
   logic [WIDTH-1:0]              pin_data;
@@ -49,6 +50,16 @@ module ilv_ingress (
   logic [COLUMNS-1:0]            stage2_valid;
   logic [COLUMNS-1:0]            stage2_odd;
   logic [COLUMNS-1:0][WIDTH-1:0] stage2_data;
+
+  // ---------------------------------------------------------------------------
+  // Reset of the pins, credits and first stage
+  // ---------------------------------------------------------------------------
+
+  ilv_reset_stage u_reset_stage (
+    .clk         (clk_core),
+    .reset_in_n  (rst_stage_n),
+    .reset_out_n (rst_n)
+  );
 
   // ---------------------------------------------------------------------------
   // Pin registers
@@ -134,8 +145,16 @@ module ilv_ingress (
 
   // One register per column of partitions
   for (genvar k = 0; k < COLUMNS; k++) begin : g_column
+    logic column_rst_n;
+
+    ilv_reset_stage u_reset_stage (
+      .clk         (clk_core),
+      .reset_in_n  (rst_stage_n),
+      .reset_out_n (column_rst_n)
+    );
+
     always_ff @(posedge clk_core) begin
-      if (!rst_n) begin
+      if (!column_rst_n) begin
         stage2_valid[k] <= 1'b0;
         stage2_odd[k]   <= 1'b0;
         stage2_data[k]  <= '0;
@@ -151,39 +170,51 @@ module ilv_ingress (
   // Channel FIFOs
   // ---------------------------------------------------------------------------
 
-  // Shift FIFO with the oldest word in entry 0, which drives the partition.
-  // It never overflows, because a word is accepted only on a credit and
-  // every credit stands for a free entry. Each entry is clocked only when
-  // it loads, and always during reset so that the reset lands.
+  // Four words addressed by write and read pointers. A word is written
+  // only on a push, through its own clock gate, and the partition reads the
+  // word under the read pointer, so a pop moves two pointer bits and no
+  // data. The FIFO never overflows, because a word is accepted only on a
+  // credit and every credit stands for a free word. Every word is clocked
+  // during reset so that the reset lands.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_fifo
+    logic                        fifo_rst_n;
     logic                        push;
     logic [WIDTH-1:0]            push_data;
     logic [WORDS-1:0]            fill;
     logic [WORDS-1:0]            kept;
-    logic [WORDS-1:0]            target;
+    logic [1:0]                  write_pointer;
+    logic [1:0]                  read_pointer;
     logic [WORDS-1:0]            load;
     logic [WORDS-1:0][WIDTH-1:0] word;
-    logic [WORDS-1:0][WIDTH-1:0] shifted;
+
+    ilv_reset_stage u_reset_stage (
+      .clk         (clk_core),
+      .reset_in_n  (rst_stage_n),
+      .reset_out_n (fifo_rst_n)
+    );
 
     assign push      = stage2_valid[c/2] && (stage2_odd[c/2] == 1'(c % 2));
     assign push_data = stage2_data[c/2];
     assign pop[c]    = fill[0] && in_ready[c];
     assign kept      = pop[c] ? {1'b0, fill[WORDS-1:1]} : fill;
-    assign target    = push ? ({kept[WORDS-2:0], 1'b1} & ~kept) : '0;
-    assign load      = target | {WORDS{pop[c] || !rst_n}};
-    assign shifted   = {{WIDTH{1'b0}}, word[WORDS-1:1]};
 
     always_ff @(posedge clk_core) begin
-      if (!rst_n) begin
-        fill <= '0;
+      if (!fifo_rst_n) begin
+        fill          <= '0;
+        write_pointer <= '0;
+        read_pointer  <= '0;
       end else begin
-        fill <= push ? {kept[WORDS-2:0], 1'b1} : kept;
+        fill          <= push ? {kept[WORDS-2:0], 1'b1} : kept;
+        write_pointer <= write_pointer + 2'(push);
+        read_pointer  <= read_pointer + 2'(pop[c]);
       end
     end
 
     for (genvar i = 0; i < WORDS; i++) begin : g_word
       logic             word_clock;
       logic [WIDTH-1:0] stored;
+
+      assign load[i] = (push && (write_pointer == 2'(i))) || !fifo_rst_n;
 
       ilv_clock_gate u_clock_gate (
         .clk         (clk_core),
@@ -193,12 +224,10 @@ module ilv_ingress (
       );
 
       always_ff @(posedge word_clock) begin
-        if (!rst_n) begin
+        if (!fifo_rst_n) begin
           stored <= '0;
-        end else if (target[i]) begin
-          stored <= push_data;
         end else begin
-          stored <= shifted[i];
+          stored <= push_data;
         end
       end
 
@@ -206,7 +235,7 @@ module ilv_ingress (
     end
 
     assign in_valid[c] = fill[0];
-    assign in_data[c]  = word[0];
+    assign in_data[c]  = word[read_pointer];
   end
 
   // ---------------------------------------------------------------------------

@@ -79,7 +79,9 @@ module ilv_top (
     .reset_out_n (core_reset_sync_n)
   );
 
-  // Two-stage reset pipeline, the second stage once per partition
+  // Two-stage reset pipeline. The second stage is copied beside each unit
+  // that it resets: one per partition here, one per FIFO in the ingress and
+  // one per channel in the egress.
   always_ff @(posedge clk_core) begin
     if (!core_reset_sync_n) begin
       core_reset_stage_n <= 1'b0;
@@ -88,15 +90,19 @@ module ilv_top (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!core_reset_stage_n) begin
-      partition_reset_n <= '0;
-      top_reset_n       <= 1'b0;
-    end else begin
-      partition_reset_n <= '1;
-      top_reset_n       <= 1'b1;
-    end
+  for (genvar k = 0; k < CHANNELS; k++) begin : g_partition_reset
+    ilv_reset_stage u_reset_stage (
+      .clk         (clk_core),
+      .reset_in_n  (core_reset_stage_n),
+      .reset_out_n (partition_reset_n[k])
+    );
   end
+
+  ilv_reset_stage u_top_reset_stage (
+    .clk         (clk_core),
+    .reset_in_n  (core_reset_stage_n),
+    .reset_out_n (top_reset_n)
+  );
 
   ilv_sync u_sync_fabric_reset (
     .clk      (clk_core),
@@ -110,7 +116,7 @@ module ilv_top (
 
   ilv_ingress u_ingress (
     .clk_core     (clk_core),
-    .rst_n        (top_reset_n),
+    .rst_stage_n  (core_reset_stage_n),
     .scan_en      (scan_en),
     .ing_valid    (ing_valid),
     .ing_channel  (ing_channel),
@@ -125,14 +131,14 @@ module ilv_top (
   );
 
   ilv_egress u_egress (
-    .clk_core (clk_core),
-    .rst_n    (top_reset_n),
-    .out_slot (out_slot),
-    .out_mark (out_mark),
-    .out_row0 (out_row0),
-    .egr_slot (egr_slot),
-    .egr_mark (egr_mark),
-    .egr_row0 (egr_row0)
+    .clk_core    (clk_core),
+    .rst_stage_n (core_reset_stage_n),
+    .out_slot    (out_slot),
+    .out_mark    (out_mark),
+    .out_row0    (out_row0),
+    .egr_slot    (egr_slot),
+    .egr_mark    (egr_mark),
+    .egr_row0    (egr_row0)
   );
 
   // ---------------------------------------------------------------------------

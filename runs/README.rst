@@ -23,6 +23,7 @@ P1    434fdc4  ilv_channel  global placement   +114.9    0        -12.7     3.7%
 P2    b5eb602  ilv_channel  routed, GDS        +11.7     0        +10.3     0         0      10,644
 P3    f0ada89  ilv_channel  routed, GDS        +10.5     0        +6.6      0         0      10,645
 T1    b5eb602  ilv_top      detailed place     -703.5    -169 ns  +8.9      -         -      134,600
+T2    (this)   ilv_top      detailed place     +6.2      0        +2.1      -         -      134,600
 ====  =======  ===========  =================  ========  =======  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).

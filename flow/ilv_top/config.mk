@@ -39,6 +39,7 @@ export VERILOG_FILES          = rtl/ilv_pkg.sv \
                                 rtl/ilv_config_sync.sv \
                                 rtl/ilv_status_sync.sv \
                                 rtl/ilv_reset_sync.sv \
+                                rtl/ilv_reset_stage.sv \
                                 rtl/ilv_sync.sv \
                                 rtl/ilv_clock_gate.sv
 export SDC_FILE               = $(FLOW_DIR)/ilv_top.sdc
@@ -126,6 +127,15 @@ export PRE_DETAIL_PLACE_TCL   = $(PADDING_TCL)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PADDING_TCL)
 export PRE_CTS_TCL            = $(PADDING_TCL)
 export PRE_GLOBAL_ROUTE_TCL   = $(PADDING_TCL)
+
+# The placement stage buffers the long wires between the strips and the
+# partitions for slew only, so setup is repaired there as well.
+export POST_RESIZE_TCL        = $(FLOW_DIR)/post_resize.tcl
+
+# The detailed improver left a FIFO flop without its padding (DPL-0033),
+# so the legalized placement stands as it is.
+export ENABLE_DPO             = 0
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/post_detail_place.tcl
 
 # Pins are placed at the floorplan, so global placement skips its run
 # without pins. After the placed run the FIFOs move over their partitions

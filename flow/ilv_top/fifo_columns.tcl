@@ -90,6 +90,33 @@ for {set channel 0} {$channel < 8} {incr channel} {
       }
     }
   }
+
+  # The read select in front of the partition's data pins, back to the
+  # FIFO's flops and pointers. Left where the placer put it, it stood at
+  # the ingress pins, up to 300 um from the pins that it drives.
+  set frontier {}
+  foreach iterm [$partition getITerms] {
+    if {[string match in_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![movable_gate $driver]} continue
+        if {[lsearch -exact $neighbours $driver] >= 0} continue
+        lappend neighbours $driver
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
   set cells [lsort -unique [concat $members $neighbours]]
 
   set centre [expr {[tcl::mathop::+ {*}[lmap inst $cells {lindex [$inst getLocation] 0}]] / [llength $cells]}]

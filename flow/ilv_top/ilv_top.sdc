@@ -118,11 +118,13 @@ set_output_delay {*}$ahb_outside -min 0.0    $ahb_outputs
 # Chains 0 to 7 pass through the partitions and 9 to 15 hold the top's
 # clk_core flops; chain 8 holds its clk_ahb flops. In shift the chains have
 # 3.0 ns of the 10 ns cycle outside. In func and in the flow the ports are
-# static, and 250 ps outside keeps their paths timed like a partition's.
+# static, so they leave only 50 ps outside and nearly the whole cycle
+# inside: the pins stand on the west edge, and the chains of the eastern
+# partitions cross 550 um to reach them.
 if {$mode eq "shift"} {
   set scan_budget 3000.0
 } else {
-  set scan_budget 250.0
+  set scan_budget 50.0
 }
 
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
