@@ -11,6 +11,8 @@ SIGNOFF_CORES ?= 8
 include flow/ilv_channel/flow.mk
 -include flow/ilv_top/flow.mk
 -include tests/checks.mk
+-include tests/flat.mk
+-include tests/routed.mk
 
 .PHONY: all ci model formal bench signoff-bench early check-floorplan \
         signoff signoff-channel signoff-top clean

@@ -14,6 +14,21 @@ if {![file exists $::env(SCAN_ODB)]} {
 }
 set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
 
+# Chain tables of hardened partitions, by module
+set partitions [dict create]
+if {[info exists ::env(SCAN_PARTITIONS)]} {
+  foreach path $::env(SCAN_PARTITIONS) {
+    if {![file exists $path]} {
+      puts "SCAN FAIL: no chain table $path"
+      exit 1
+    }
+    set file  [open $path]
+    set table [read $file]
+    close $file
+    dict set partitions [dict get $table module] $table
+  }
+}
+
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 if {[$block getName] ne $::env(SCAN_TOP)} {
@@ -63,28 +78,32 @@ if {[dict get $widths $::env(SCAN_OUT)] != $chains} {
 # --------------------------------------------------------------------------
 
 # Each chain is followed back from its output pin to its input pin, through
-# buffers and inverters and from QN to SI of every scan flop. A partition
-# instance on the way stops the trace, since its chains are not in this
-# database.
-set in_chain [dict create]
+# buffers and inverters and from QN to SI of every scan flop. At a partition
+# instance whose chain table was given, the trace adds the length and
+# inversions of the partition's chain j and goes on from its scan input j.
+# Any other macro on the way stops the trace.
+set in_chain  [dict create]
+set max_steps [expr {[llength [$block getInsts]] + 1}]
 
 proc trace_chain {k} {
   set block [ord::get_db_block]
   set in_name "$::env(SCAN_IN)\[$k\]"
   set net [[$block findBTerm "$::env(SCAN_OUT)\[$k\]"] getNet]
   set flops      0
+  set own        0
   set inversions 0
   set steps      0
+  set passes     {}
   while {1} {
     if {$net eq "NULL"} {
       error "chain $k is open after $flops flops"
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $in_name} {
-        return [list $flops $inversions]
+        return [list $flops $inversions $own [lreverse $passes]]
       }
     }
-    if {[incr steps] > [llength [$block getInsts]]} {
+    if {[incr steps] > $::max_steps} {
       error "chain $k does not reach $in_name"
     }
 
@@ -100,6 +119,24 @@ proc trace_chain {k} {
     set inst   [[lindex $drivers 0] getInst]
     set master [[$inst getMaster] getName]
     set pin    [[[lindex $drivers 0] getMTerm] getName]
+
+    if {[dict exists $::partitions $master]} {
+      set table [dict get $::partitions $master]
+      if {![regexp {^(.+)\[([0-9]+)\]$} $pin -> bus j] || $bus ne [dict get $table scan_out]} {
+        error "chain $k: [$inst getName] drives the chain from $pin"
+      }
+      set key "[$inst getName]/$pin"
+      if {[dict exists $::in_chain $key]} {
+        error "chain $k: $key is also in chain [dict get $::in_chain $key]"
+      }
+      dict set ::in_chain $key $k
+      incr flops      [lindex [dict get $table lengths] $j]
+      incr inversions [lindex [dict get $table inversions] $j]
+      lappend passes [list [$inst getName] $j]
+      set net [[$inst findITerm "[dict get $table scan_in]\[$j\]"] getNet]
+      continue
+    }
+
     switch -regexp -- $master {
       {^SDF} {
         if {$pin ne "QN"} {
@@ -110,6 +147,7 @@ proc trace_chain {k} {
         }
         dict set ::in_chain [$inst getName] $k
         incr flops
+        incr own
         incr inversions
         set next SI
       }
@@ -128,17 +166,30 @@ proc trace_chain {k} {
   }
 }
 
-set lengths  {}
-set inverted {}
+set lengths    {}
+set inversions {}
+set inverted   {}
 for {set k 0} {$k < $chains} {incr k} {
   if {[catch {trace_chain $k} result]} {
     puts "SCAN FAIL: $result"
     exit 1
   }
-  lassign $result flops inversions
-  lappend lengths  $flops
-  lappend inverted [expr {$inversions % 2}]
-  puts [format "chain %2d  %5d flops  %5d inversions" $k $flops $inversions]
+  lassign $result flops count own passes
+  lappend lengths    $flops
+  lappend inversions $count
+  lappend inverted   [expr {$count % 2}]
+  set line [format "chain %2d  %5d flops  %5d inversions" $k $flops $count]
+  if {[llength $passes]} {
+    set through [dict create]
+    foreach pass $passes {
+      dict lappend through {*}$pass
+    }
+    append line [format "  %5d own" $own]
+    dict for {name parts} $through {
+      append line ", $name chains [join $parts]"
+    }
+  }
+  puts $line
 }
 
 # --------------------------------------------------------------------------
@@ -159,6 +210,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flops: $flop_count, left out by pattern '$exclude': $left_out"
+
+# Partition flops are counted from their chain tables, by instance
+set partition_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $partitions $master]} {
+    incr flop_count [dict get $partitions $master flops]
+    incr partition_count
+  }
+}
+if {$partition_count} {
+  puts "flops with $partition_count partition instances: $flop_count"
+}
+
+# --------------------------------------------------------------------------
+# Chain table
+# --------------------------------------------------------------------------
+
+# Read back through SCAN_PARTITIONS when this design is a partition of a
+# higher level.
+set table [open $::env(SCAN_WORK)/scan_chains.txt w]
+puts $table [format "%-10s %s" module     $::env(SCAN_TOP)]
+puts $table [format "%-10s %s" scan_in    $::env(SCAN_IN)]
+puts $table [format "%-10s %s" scan_out   $::env(SCAN_OUT)]
+puts $table [format "%-10s %s" flops      $flop_count]
+puts $table [format "%-10s %s" lengths    [list $lengths]]
+puts $table [format "%-10s %s" inversions [list $inversions]]
+close $table
 
 # --------------------------------------------------------------------------
 # Testbench includes
