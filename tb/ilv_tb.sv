@@ -42,6 +42,8 @@ module ilv_tb;
   localparam int        VECTOR_WORDS  = 353;
   localparam int        VECTOR_BLOCKS = 3;
   localparam int        MESSAGES      = 40;
+  localparam int        STARVE_TAIL   = 6;
+  localparam int        STARVE_WAIT   = 2400;
   localparam longint    NEVER         = 64'h7FFF_FFFF_FFFF_FFFF;
 
   localparam bit [1:0]  TRANS_IDLE    = 2'b00;
@@ -1164,7 +1166,14 @@ module ilv_tb;
     longint stop;
     real    lowest;
     int     lowest_channel;
+    int     starved;
 
+    starved = starved_block();
+    for (int c = 0; c < CHANNELS; c++) begin
+      hold_block[c] = starved;
+      hold_word[c]  = last_word(starved);
+      hold_cycle[c] = NEVER;
+    end
     set_framer(8'hFF, FRAMER_EAGER);
     apply_ctrl(32'h0000_00FF);
     while (!all_marked(8'hFF) && cycle < 20000)
@@ -1202,7 +1211,82 @@ module ilv_tb;
     $display("FIGURE channel_gslots_per_s %0.3f", lowest);
     check_all_rows(8'hFF, "workload");
     expect_status(16'hFFFF, 16'h0000, "workload: no underflow or credit error after the start");
+    starve_last_groups(starved);
   endtask
+
+  // First block whose last word carries at most six of its bits, so that a
+  // slicer waiting for that word stops in information group 1,880 or 1,881
+  function automatic int starved_block();
+    int b;
+    b = 0;
+    while (tail_bits(b) > STARVE_TAIL)
+      b++;
+    return b;
+  endfunction
+
+  // Block b's half is free once codeword b-2 has been read, shortly before the
+  // mark of b-1, and the eager framer brings the slicer to the held word about
+  // 1,880 cycles later. Releasing it STARVE_WAIT cycles after that mark leaves
+  // the slicer waiting for some 500 cycles and still completes the block more
+  // than 1,000 cycles before codeword b-1 ends.
+  task automatic starve_last_groups(int b);
+    longint held_until;
+    longint limit;
+    longint stop;
+
+    limit = first_mark[0] + longint'(b + 3) * SYMBOLS;
+    while (!all_counted(b) && cycle < limit)
+      @(posedge clk_core);
+    check(all_counted(b), $sformatf("workload: codeword %0d not started on every channel", b - 1));
+    held_until = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (marks[c] >= b && mark_cycles[c][b - 1] + STARVE_WAIT > held_until)
+        held_until = mark_cycles[c][b - 1] + STARVE_WAIT;
+    wait_core_until(held_until - 1);
+
+    // Every word before the held one taken
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(words_legal[c] == hold_word[c] && credits[c] == 4,
+            $sformatf("workload: channel %0d: %0d words sent and %0d credits at the release of block %0d's last word %0d",
+                      c, words_legal[c], credits[c], b, hold_word[c]));
+      hold_cycle[c] = held_until;
+    end
+    while (!all_sent() && cycle < held_until + 64)
+      @(posedge clk_core);
+    check(all_sent(), $sformatf("workload: last word of block %0d not sent within 64 cycles of its release", b));
+    for (int c = 0; c < CHANNELS; c++)
+      hold_block[c] = -1;
+
+    // Codewords b and b+1 at the pins
+    while (!all_counted(b + 2) && cycle < limit)
+      @(posedge clk_core);
+    check(all_counted(b + 2), $sformatf("workload: codeword %0d not started on every channel", b + 1));
+    stop = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (marks[c] >= b + 2 && mark_cycles[c][b + 1] + SYMBOLS > stop)
+        stop = mark_cycles[c][b + 1] + SYMBOLS;
+    wait_core_until(stop);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int n = b; n <= b + 1 && n < history[c].size(); n++)
+        check(history[c][n].checked >= SYMBOLS / rows,
+              $sformatf("workload: channel %0d: codeword %0d matched in only %0d symbols", c, n,
+                        history[c][n].checked));
+    expect_status(16'hFFFF, 16'h0000, $sformatf("workload: no underflow after the held word of block %0d", b));
+  endtask
+
+  function automatic bit all_counted(int count);
+    for (int c = 0; c < CHANNELS; c++)
+      if (marks[c] < count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_sent();
+    for (int c = 0; c < CHANNELS; c++)
+      if (hold_sent[c] < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   function automatic bit all_marked(bit [7:0] channels);
     for (int c = 0; c < CHANNELS; c++)
