@@ -20,7 +20,7 @@ include flow/ilv_channel/flow.mk
 # The top reads the routed partition's views, so the partition goes first
 all:
 	$(MAKE) ilv_channel-abstract
-	$(MAKE) ilv_top-place
+	$(MAKE) ilv_top-gds
 
 # --------------------------------------------------------------------------
 # Reference model and vectors
@@ -60,14 +60,25 @@ check-floorplan: ilv_channel-check-floorplan
 ci: model formal bench xcheck ilv_channel-place check-floorplan scan-sim early
 
 # --------------------------------------------------------------------------
-# Full sign-off of every level
+# Full sign-off of every level and the project's own checks
 # --------------------------------------------------------------------------
-signoff: signoff-channel signoff-top
+# Every check runs even after another fails, and the target fails at the
+# end. The top's scan chains are followed on its routed database.
+OWN_CHECKS = check-routed-channel check-routed-top flat-timing xcheck \
+             scan-sim-top SCAN_TOP_ODB=$(ILV_TOP_RESULTS)/6_final.odb
 
-signoff-channel: ilv_channel-abstract
+signoff: ilv_channel-abstract ilv_top-gds
+	@status=0; \
+	for target in signoff-channel signoff-top; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+signoff-channel:
 	signoff run signoff/ilv_channel.toml -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-channel
+signoff-top:
 	signoff run signoff/ilv_top.toml -j $(SIGNOFF_CORES)
 
 clean:

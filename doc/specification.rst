@@ -437,19 +437,19 @@ pins of column k lie below it and the south edge carries channels 0 to 7 west to
 east. The planned regions are listed in table 6, in um from the south-west
 corner.
 
-Table 6. Top floorplan (trial run)
+Table 6. Top floorplan
 
 =================  ==============================  ====================================
 Region             Extent                          Holds
 =================  ==============================  ====================================
-die                639.792 x 213.30                3.0:1
-north strip        y 196.56 to 213.30              ingress, FIFOs, AHB-Lite, crossings
+die                639.792 x 226.26                2.83:1
+north strip        y 196.56 to 226.26              ingress, FIFOs, AHB-Lite, crossings
 north row          y 108.00 to 196.56              channels 0, 2, 4 and 6
 row channel        y 97.74 to 108.00               routing only
 south row          y 9.18 to 97.74                 channels 1, 3, 5 and 7
 south strip        y 0 to 9.18                     egress retiming at the pins
-columns 0 to 3     x 12.96, 153.684, 294.408,      partitions 130.68 wide, 10.044 apart
-                   435.132
+columns 0 to 3     x 12.96, 153.792, 294.624,      partitions 130.68 wide, 10.152 apart
+                   435.456
 PLL keep-out       x 575.802 to 639.792, y 0 to    no cell, no signal wire below M8
                    71.28
 clock root region  x 575.802 to 639.792, y 71.28   clock root and decap only
@@ -520,8 +520,18 @@ share of 32 mW. The eight partitions draw 256 mW of SRAM power, about 406 mA at
 0.63 V, plus the power of their logic from the workload run. The top's analysis
 counts each hardened partition at its own run's power, which is the sign-off
 command's default. The top's configuration sets no macro power, and the SRAM
-power is thus counted once, inside each partition's figure. A project script
-checks that the top's IR report shows all eight instances drawing that power.
+power is thus counted once, inside each partition's figure.
+
+The chip's grid feeds the block through bumps that stand on the top's M9
+straps, which are 1.6 um wide at a 16 um pitch and alternate between VDD and
+VSS. Each rail has a bump on every third of its straps, 48 um apart, in three
+rows at a sixth, a half and five sixths of the height, and the VSS bumps sit
+on the straps between VDD's, so that the rails interleave. The analysis feeds
+each bump at three points on its strap, 6 um apart across the 16 um pad,
+since M9 is thin and one point a bump would overstate the drop under the pad.
+Feeding every strap over its whole length, the default, would show almost no
+drop. ``scripts/power_sources.tcl`` writes these points from the top's
+database into the sign-off configuration (``make ilv_top-power-sources``).
 
 9.2 Yield and cell rules
 ------------------------
@@ -566,19 +576,51 @@ utilization routed                              51.1%
 
 The core height is a multiple of 2.16 um, the common pitch of rows and M4
 tracks, so banks flush with the north and south edges keep their pins on
-track. The routed utilization of 51.1% is below the 53% target, so the core is
-to be reduced by about 4% of its area before RTL freeze.
+track.
+
+The routed database of run P3 holds 5,446 um2 of standard cells, taps and
+macros in the core of 10,645 um2, 51.2% against the 53% target. For 53% the
+core is 5,446 / 0.53 = 10,276 um2. The width stays at 126.36 um, which holds
+the four banks of each half abreast with the logic between them, and the
+height becomes 10,276 / 126.36 = 81.32 um, rounded up to a whole multiple of
+2.16 um, 82.08 um. That leaves 6.48 um between the two halves' banks (33.6
+and 42.0 um tall) and brings the outline to 1.5:1, as planned. Table 8 gives
+the outline proposed for the RTL freeze. It assumes the cell area of run P3;
+a denser core costs some repair buffers, so the outline is confirmed by the
+first run on it.
+
+Table 8. Partition outline proposed at RTL freeze
+
+==============================================  ====================
+Item                                            Value
+==============================================  ====================
+core outline                                    126.36 x 82.08 um
+core area                                       10,372 um2
+utilization with the cells of run P3            52.5%
+die outline, 2.16 um margin                     130.68 x 86.40 um
+die area                                        11,291 um2
+aspect                                          1.51:1
+==============================================  ====================
 
 10.2 Top outline
 ----------------
 
-The four partition columns (4 x 130.68 um), three channels of 10.044 um, a
-12.96 um west margin and a 9.99 um gap to the keep-out column add up to
-575.8 um. The keep-out takes a tenth of the width, and the width is therefore
-575.8 / 0.9 = 639.792 um. At 3:1 the height is 213.30 um in whole rows, of
-which the two rows and their channel take 187.4 um, the north strip 16.7 um
-and the south strip 9.2 um. The keep-out is then 64.0 um by 71.28 um, rounded
-outward to sites and rows. The outline is to be fixed at RTL freeze.
+The four partition columns (4 x 130.68 um), three channels of 10.152 um, a
+12.96 um west margin and a 9.666 um gap to the keep-out column add up to
+575.8 um. The column pitch of 140.832 um is a whole multiple of 0.432 um, the
+common pitch of the sites and the M5 tracks, so every partition's pins land
+on the top's tracks. The keep-out takes a tenth of the width, and the width is
+therefore 639.792 um. The height is the sum of the south strip (8.10 um), the
+two rows (2 x 88.56 um), the row channel (10.26 um), the north strip
+(28.62 um) and the margins, 226.26 um, and the outline is 2.83:1. The north
+strip was first 15.66 um, which gave 3:1, but global routing then overflowed
+and did not converge (run T3, section 2). The keep-out is 64.0 um by
+71.28 um, rounded outward to sites and rows.
+
+With the partition outline of table 8 the partitions are 2.16 um lower and
+the height becomes 226.26 - 2 x 2.16 = 221.94 um; the width stays 639.792 um.
+The top outline proposed for the RTL freeze is therefore 639.792 x 221.94 um,
+141,995 um2 and 2.88:1, with the keep-out unchanged.
 
 10.3 Bandwidth, credits and throughput
 --------------------------------------

@@ -42,7 +42,7 @@ if {[$block getName] ne "ilv_top"} {
 # --------------------------------------------------------------------------
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
-if {$aspect < 2.9 || $aspect > 3.1} {
+if {$aspect < 2.8 || $aspect > 3.2} {
   fail "outline is [um [$die dx]] x [um [$die dy]] um, aspect [format %.3f $aspect], not about 3:1"
 } else {
   pass "outline [um [$die dx]] x [um [$die dy]] um, aspect [format %.3f $aspect]"

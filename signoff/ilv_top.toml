@@ -1,7 +1,7 @@
 # ==========================================================================
 # ilv_top.toml  Sign-off configuration of the top level
 # ==========================================================================
-include = "signoff/ilv_top.limits.toml"
+include = ["signoff/ilv_top.limits.toml", "signoff/ilv_top_sources.toml"]
 design  = "design.json"
 patience = 6
 

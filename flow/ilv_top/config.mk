@@ -8,7 +8,7 @@ FLOW_DIR                      = flow/ilv_top
 export PLATFORM               = asap7
 export DESIGN_NAME            = ilv_top
 export DESIGN_NICKNAME        = ilv_top
-export NUM_CORES              = 4
+export NUM_CORES              = 8
 
 # --------------------------------------------------------------------------
 # Partition views
@@ -24,6 +24,14 @@ ILV_CHANNEL_FAST_LIB          = $(ILV_CHANNEL_VIEWS)/ilv_channel_fast.lib
 
 export ADDITIONAL_LEFS        = $(ILV_CHANNEL_LEF)
 export ADDITIONAL_LIBS        = $(ILV_CHANNEL_SLOW_LIB)
+
+# The slow view also gives the clock tree the partition's insertion
+export ILV_CHANNEL_SLOW_LIB
+
+# The partition's own GDS, merged into the top's
+ILV_CHANNEL_GDS              ?= build/ilv_channel/results/asap7/ilv_channel/base/6_final.gds
+export ADDITIONAL_GDS         = $(ILV_CHANNEL_GDS)
+export GDS_ALLOW_EMPTY        = fake.*
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -77,21 +85,32 @@ export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/rc.tcl
 
 # The outline follows from the partition's outline of 130.68 x 88.56 um
 # (its die), two rows of four:
-#   grid width   4 x 130.68 + 3 x 10.044 (channels)          552.852
+#   grid width   4 x 130.68 + 3 x 10.152 (channels)          553.176
 #   west edge    1.08 core margin + 11.88 of top logic        12.96
-#   east side    9.99 channel to the keep-out, which is a tenth of the
-#                width: W = (12.96 + 552.852 + 9.99) / 0.9     639.792
-#   height       W / 3 = 213.264, rounded up to whole rows     213.30
-#   rows         south strip 8.10, 2 x 88.56 partitions,
-#                channel 10.26, north strip 15.66
+#   east side    9.666 channel to the keep-out, which is a tenth of the
+#                width: W = (12.96 + 553.176 + 9.666) / 0.9    639.78,
+#                kept at                                       639.792
+#   height       south strip 8.10, 2 x 88.56 partitions,
+#                channel 10.26, north strip 28.62, margins     226.26
+#   aspect       639.792 / 226.26                              2.83:1
+# With a north strip of 15.66 um (3:1) global routing overflowed by about
+# 39,000 and did not converge: the strip's horizontal tracks carry the
+# ingress buses, the FIFOs and every net from the west end to the
+# partitions, and nets were pushed over the partitions, where only M7
+# is free. At 28.62 um it routed with no overflow.
 # floorplan.tcl reads the partition's size from its LEF and stops if it
 # differs from the figures below.
-export DIE_AREA               = 0 0 639.792 213.30
-export CORE_AREA              = 1.08 1.08 638.712 212.22
+export DIE_AREA               = 0 0 639.792 226.26
+export CORE_AREA              = 1.08 1.08 638.712 225.18
 
 export ILV_PARTITION_WIDTH    = 130.68
 export ILV_PARTITION_HEIGHT   = 88.56
-export ILV_COLUMN_PITCH       = 140.724
+# The partition's signal pins stand on its M5 tracks (pitch 0.048 um). The
+# column pitch is a multiple of 0.432 um, the common pitch of those tracks
+# and the sites, so every column's pins land on the top's M5 tracks. At
+# 140.724 um the pins of columns 1 to 3 stood off the tracks, and the
+# router found no access to cfg_enable there (DRT-0073).
+export ILV_COLUMN_PITCH       = 140.832
 export ILV_WEST_EDGE          = 12.96
 export ILV_SOUTH_ROW_Y        = 9.18
 export ILV_NORTH_ROW_Y        = 108.0
@@ -125,7 +144,6 @@ PADDING_TCL                   = flow/ilv_channel/padding.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_DETAIL_PLACE_TCL   = $(PADDING_TCL)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PADDING_TCL)
-export PRE_CTS_TCL            = $(PADDING_TCL)
 export PRE_GLOBAL_ROUTE_TCL   = $(PADDING_TCL)
 
 # The placement stage buffers the long wires between the strips and the
@@ -146,12 +164,28 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 # Clock tree and repair
 # --------------------------------------------------------------------------
 
+# One buffer size for the whole tree, as in the partition. The builder
+# reads each partition's insertion from its view and delays the top's
+# registers to the partition's latest register. post_cts.tcl rebuilds the
+# gated branches as the partition does, gives each gate a driver of its
+# own, and delays every early leaf, gate and partition pin to the latest
+# leaf of the free tree (clock_balance.tcl).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+
 # Port budgets follow the tree, so the SDC is read again after it and timing
 # is repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/ilv_channel/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export ILV_SDC_FILE           = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 15
+# The partition keeps 15 ps of hold for flat timing inside it; the top's
+# own paths are timed from the same views at sign-off and keep 10.
+export HOLD_SLACK_MARGIN      = 10
+export SLEW_MARGIN            = 20
+
+# The legalizer's reach of DETAIL_PLACEMENT_ARGS, which the flow passes
+# to placement alone, for the hooks' own legalization after the tree
+export ILV_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # --------------------------------------------------------------------------
 # Routing

@@ -18,16 +18,20 @@ ILV_CHANNEL_VIEWS      ?= build/ilv_channel/abstract
 # goes on make's command line. DFFHQx4 has no scan twin.
 ILV_TOP_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Threads of every OpenROAD stage
+ILV_TOP_CORES           = 8
+
 ILV_TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                           DESIGN_CONFIG=$(ILV_TOP_CONFIG) \
                           WORK_HOME=$(CURDIR)/$(ILV_TOP_WORK) \
                           FLOW_VARIANT=$(ILV_TOP_VARIANT) \
                           ILV_CHANNEL_VIEWS=$(ILV_CHANNEL_VIEWS) \
-                          NUM_CORES=4 \
+                          NUM_CORES=$(ILV_TOP_CORES) \
                           DONT_USE_CELLS='$(ILV_TOP_DONT_USE)'
 
 .PHONY: ilv_top-synth ilv_top-floorplan ilv_top-global-place ilv_top-place \
-        ilv_top-serializer-pins ilv_top-check-floorplan
+        ilv_top-cts ilv_top-grt ilv_top-route ilv_top-final ilv_top-gds \
+        ilv_top-serializer-pins ilv_top-power-sources ilv_top-check-floorplan
 
 ilv_top-synth:
 	$(ILV_TOP_ORFS) synth
@@ -42,6 +46,39 @@ ilv_top-global-place:
 # Resized and legalized
 ilv_top-place:
 	$(ILV_TOP_ORFS) place
+
+# Clock tree balanced against the partitions' insertion, then timing
+# repair against it (post_cts.tcl)
+ilv_top-cts:
+	$(ILV_TOP_ORFS) cts
+
+# Global route alone, to judge overflow and timing before detailed
+# routing. Its repair fixes setup only: the stock hold repair after global
+# routing legalizes after every buffer on one thread, and it had reached
+# 100 of 428 endpoints after 20 minutes. The hold margin of this stage
+# therefore lies below any miss, and hold stands as the tree's repair left
+# it (run T3).
+ILV_TOP_GRT_HOLD_MARGIN = -300
+
+ilv_top-grt:
+	$(ILV_TOP_ORFS) HOLD_SLACK_MARGIN=$(ILV_TOP_GRT_HOLD_MARGIN) grt
+
+# Detailed route and filler cells
+ilv_top-route: ilv_top-grt
+	$(ILV_TOP_ORFS) route
+
+# Metal fill, extraction and the final report with the grid's IR drop.
+# The stock target 'finish' would stream the GDS as well.
+ilv_top-final: ilv_top-route
+	$(ILV_TOP_ORFS) $(CURDIR)/$(ILV_TOP_LOGS)/6_report.log $(CURDIR)/$(ILV_TOP_RESULTS)/6_final.sdc
+
+ilv_top-gds: ilv_top-final
+	$(ILV_TOP_ORFS) gds
+
+# The bump feed points of the IR-drop check, committed beside their script
+ilv_top-power-sources:
+	ILV_ODB=$(ILV_TOP_RESULTS)/4_cts.odb ILV_SOURCES=signoff/ilv_top_sources.toml \
+	  openroad -exit -no_splash -threads 4 scripts/power_sources.tcl
 
 # The hand-off file of the egress pin order, committed beside its script
 ilv_top-serializer-pins:

@@ -65,10 +65,11 @@ add_pdn_stripe -grid core -layer M7 -width [expr {double($m7_width) / $dbu}] \
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
 
-# V8 arrays at the cut pitch the deck asks for (gds/wires)
+# Via arrays at the cut pitches the deck asks for: V7 at 78 nm (its
+# spacing of 46 nm), V8 at 114 nm (gds/wires)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # --------------------------------------------------------------------------
