@@ -11,7 +11,8 @@ Leedsichthys-ILV design review
 
 The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Rows R1 to R7 are the faults found in the plan before design work.
-Rows S1 to S4 come from a second reading of the fixed plan. Each fault is listed
+Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I3
+are faults found in the implementation runs. Each fault is listed
 in table 1 with its failing case, its severity, the fix taken and the test or
 run that covers it. The fixes stand in Leedsichthys-ILV specification and
 Leedsichthys-ILV interface.
@@ -100,4 +101,19 @@ Table 1. Review findings
 |      | or about 406 mA at 0.63 V for eight) and     |          | top's IR report must show all eight      |                                    |
 |      | pass a grid whose drop exceeds the top's     |          | instances drawing that power.            |                                    |
 |      | 1.5%.                                        |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I1   | Synthesis merges equal registers, so the     | serious  | The second reset stage is a kit flip-    | Run T2 (placed slack +6.2 ps);     |
+|      | eight per-partition reset stages and the     |          | flop (ilv_reset_stage) copied beside     | every testbench run.               |
+|      | top's own became one flop driving about      |          | each unit it clears.                     |                                    |
+|      | 3,900 synchronous resets across 640 um (run  |          |                                          |                                    |
+|      | T1); placed setup slack was -703.5 ps.       |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I2   | The FIFO pop from the partition's in_ready   | serious  | The FIFO words are addressed by write    | Run T2; testbench runs workload,   |
+|      | selected the data of all 256 flops of a      |          | and read pointers; a pop moves two       | gaps and credit.                   |
+|      | channel's FIFO, -312 ps at placement.        |          | pointer bits.                            |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I3   | A north strip of 15.66 um cannot carry the   | serious  | The north strip is 28.62 um and the top  | Run T3 (no overflow at global      |
+|      | top's horizontal wiring, since only M7 is    |          | 2.83:1.                                  | routing).                          |
+|      | free over the partitions; global routing     |          |                                          |                                    |
+|      | overflowed and did not converge.             |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+

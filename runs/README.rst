@@ -47,4 +47,8 @@ F2    621229d  ``--only coverage,mutants``                  lines 100%, branches
                                                             19 of 20, three survivors
 F3    37948a3  ``--only lock,bench,coverage,mutants``       bench passed, lines 100%, branches 99.6%, mutants
                                                             29 of 30 and 19 of 20, two survivors
+F4    bc335bc  ``--only lock,design,bench,coverage,         top: bench passed, lines 100%, branches 99.6%,
+               mutants`` at both levels                     mutants 29 of 30 and 19 of 20; partition: lines
+                                                            100%, branches 100%, mutants 27 of 30 and 19 of
+                                                            20, the four survivors equivalent after reset
 ====  =======  ===========================================  ==================================================
