@@ -25,6 +25,7 @@ P3    f0ada89  ilv_channel  routed, GDS        +10.5     0        +6.6      0   
 P4    95efb30  ilv_channel  routed, GDS        +12.2     0        +7.4      0         0      10,645
 T1    b5eb602  ilv_top      detailed place     -703.5    -169 ns  +8.9      -         -      134,600
 T2    88ed89a  ilv_top      detailed place     +6.2      0        +2.1      -         -      134,600
+T3    e455b75  ilv_top      global route       -194.2    -1.24 ns -103.7    0         -      142,893
 ====  =======  ===========  =================  ========  =======  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).

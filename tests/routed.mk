@@ -21,3 +21,12 @@ check-routed-top:
 	mkdir -p $(ROUTED_WORK)
 	ILV_LEVEL=ilv_top ILV_CONFIG=flow/ilv_top/config.mk ILV_ODB=$(ROUTED_TOP_ODB) \
 	  openroad -exit -no_splash -threads 4 scripts/check_routed.tcl | tee $(ROUTED_WORK)/ilv_top.log
+
+# --------------------------------------------------------------------------
+# Partition power in the top's analysis
+# --------------------------------------------------------------------------
+
+# Reads the two sign-off runs; each copy must draw its partition's own power.
+.PHONY: check-partition-power
+check-partition-power:
+	python3 scripts/check_partition_power.py --top build/signoff/ilv_top --partition build/signoff/ilv_channel
