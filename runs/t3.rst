@@ -29,10 +29,12 @@ overflow after ten extra iterations:
 
 ``Total          7458780        524038            7.03%             0 /  0 /  0``
 
-The die became 639.792 x 226.26 um (2.83:1). The column pitch became
-140.832 um, a multiple of 0.432 um, since at 140.724 um the pins of columns 1
-to 3 stood off the top's M5 tracks and the router found no access to
-``cfg_enable`` there (``DRT-0073``).
+The die became 639.792 x 226.26 um (2.83:1). On this floorplan the placed
+worst setup slack at the slow corner, after the placement stage's repair,
+was -51.3 ps (TNS -229 ps), against +6.2 ps on the floorplan of run T2. The
+column pitch became 140.832 um, a multiple of 0.432 um, since at 140.724 um
+the pins of columns 1 to 3 stood off the top's M5 tracks and the router found
+no access to ``cfg_enable`` there (``DRT-0073``).
 
 3 Clock tree and repair
 =======================
@@ -105,5 +107,9 @@ started alongside as a fallback. Neither had written a database when this
 record was made, so the top has no routed database, GDS, sign-off run, flat
 timing or routed yield check yet.
 
-``make scan-sim-top`` on the global-routed database followed all 16 chains
-through the top and partition netlists.
+``make scan-sim-top`` on the global-routed database failed: chains 0 to 8,
+13 and 15 followed their inputs over their full lengths, and chains 9, 10,
+11, 12 and 14 measured 2 to 15 stages short (``SCAN FAIL: 5 failures``).
+The same chains passed on the placed top of run T1, which had no clock tree,
+so a race through the tree's delay-free buffer models is the likely cause;
+it has not been shown yet.
