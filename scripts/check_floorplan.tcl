@@ -27,20 +27,9 @@ proc verdict {ok item message} {
 # Flow settings
 # --------------------------------------------------------------------------
 
-# config.mk assignments, with continued lines joined
-set settings {}
-set text [regsub -all {\\\n} [read [open $::env(ILV_CONFIG)]] " "]
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
-  }
-}
-proc setting {key} {
-  if {![dict exists $::settings $key]} {
-    return ""
-  }
-  return [dict get $::settings $key]
-}
+# config.mk assignments
+set config_file $::env(ILV_CONFIG)
+source [file join [file dirname [info script]] config_settings.tcl]
 set flow_dir [setting FLOW_DIR]
 proc flow_path {value} {
   return [string map [list {$(FLOW_DIR)} $::flow_dir] $value]

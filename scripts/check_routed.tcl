@@ -47,20 +47,9 @@ foreach file [list $config [expr {[info exists ::env(ILV_ODB)] ? $::env(ILV_ODB)
   }
 }
 
-# config.mk assignments, with continued lines joined
-set settings {}
-set text [regsub -all {\\\n} [read [open $config]] " "]
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
-  }
-}
-proc setting {key} {
-  if {![dict exists $::settings $key]} {
-    return ""
-  }
-  return [dict get $::settings $key]
-}
+# config.mk assignments
+set config_file $config
+source [file join [file dirname [info script]] config_settings.tcl]
 
 read_db $::env(ILV_ODB)
 set block [ord::get_db_block]

@@ -30,23 +30,6 @@ puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off [$clock_ne
 # their trunk wires, held to M5 and M6, crowded a few square microns and the
 # router moved them to lower layers. Each gate moves to the middle of the
 # registers it clocks, where its branch starts.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$load isOutputSignal]} continue
-    lassign [[$load getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
-  if {!$count} continue
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $inst setPlacementStatus PLACED
-  incr moved
-}
+source [file join [file dirname [info script]] .. common clock_gate_places.tcl]
 detailed_placement
-puts "pre_cts: $moved clock gates moved to their registers"
+puts "pre_cts: $::clock_gates_moved clock gates moved to their registers"
