@@ -107,9 +107,10 @@ started alongside as a fallback. Neither had written a database when this
 record was made, so the top has no routed database, GDS, sign-off run, flat
 timing or routed yield check yet.
 
-``make scan-sim-top`` on the global-routed database failed: chains 0 to 8,
-13 and 15 followed their inputs over their full lengths, and chains 9, 10,
-11, 12 and 14 measured 2 to 15 stages short (``SCAN FAIL: 5 failures``).
-The same chains passed on the placed top of run T1, which had no clock tree,
-so a race through the tree's delay-free buffer models is the likely cause;
-it has not been shown yet.
+``make scan-sim-top`` on the global-routed database first failed: chains 0
+to 8, 13 and 15 followed their inputs over their full lengths, and chains 9,
+10, 11, 12 and 14 measured 2 to 15 stages short (``SCAN FAIL: 5
+failures``). The cell models have no delays, and with the clock tree in the
+netlist a flop on a later branch took its neighbour's new value in the same
+edge. With the flops' outputs delayed by 1 ns in the models' copies, all 16
+chains followed their inputs over 17,650 flops (``SCAN PASS``).

@@ -48,17 +48,21 @@ SCAN_NETLIST    ?= $(SCAN_WRITTEN)
 SCAN_WORK        = $(CHECKS_WORK)/scan/$(SCAN_TOP)
 
 # The kit's Verilog covers RVT only, so the L and SL cells get renamed
-# copies under build/.
+# copies under build/. In every copy a flop's output takes 1 ns: the models
+# have no delays, and with a clock tree in the netlist a flop on a later
+# branch took its neighbour's new value in the same edge, so five chains of
+# the global-routed top measured 2 to 15 stages short.
 SCAN_CELL_WORK   = $(CHECKS_WORK)/cells
 SCAN_KIT_CELLS   = $(filter-out %/dff.v,$(wildcard $(STDCELL_VERILOG)/*.v))
-scan_cells       = $(SCAN_KIT_CELLS) \
-                   $(foreach vt,L SL,$(patsubst $(STDCELL_VERILOG)/%.v,$(1)/%_$(vt).v,$(SCAN_KIT_CELLS)))
+scan_cells       = $(foreach vt,R L SL,$(patsubst $(STDCELL_VERILOG)/%.v,$(1)/%_$(vt).v,$(SCAN_KIT_CELLS)))
 SCAN_CELLS       = $(call scan_cells,$(SCAN_CELL_WORK))
 
 define scan_cell_copies
 	for file in $(SCAN_KIT_CELLS); do \
-	  for vt in L SL; do \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(1)/$$(basename $$file .v)_$$vt.v; \
+	  for vt in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	        -e "s/buf (QN, int_fwire_IQN);/buf #1 (QN, int_fwire_IQN);/" \
+	        $$file > $(1)/$$(basename $$file .v)_$$vt.v; \
 	  done; \
 	done
 endef
