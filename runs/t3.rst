@@ -101,11 +101,12 @@ partition's budget.
 
 Detailed routing started from this database with 12 threads (the committed
 flow pins 8). It fell from 14,367 violations after the first iteration to 8
-after the 24th and stayed at 8 through the 30th, about 75 minutes in. A
-second run of the same stage with ``DETAILED_ROUTE_END_ITERATION = 12`` was
-started alongside as a fallback. Neither had written a database when this
-record was made, so the top has no routed database, GDS, sign-off run, flat
-timing or routed yield check yet.
+after the 24th and to 4 after the 41st, about 110 minutes in, and was still
+running when this pass ended. A second run of the same stage with
+``DETAILED_ROUTE_END_ITERATION = 12`` was started alongside as a fallback
+and stopped at its fifth iteration (633 violations) to free the cores.
+Neither wrote a database, so the top has no routed database, GDS, sign-off
+run, flat timing or routed yield check yet.
 
 ``make scan-sim-top`` on the global-routed database first failed: chains 0
 to 8, 13 and 15 followed their inputs over their full lengths, and chains 9,

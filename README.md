@@ -77,11 +77,12 @@ the full RTL of both levels, the SymbiYosys proofs of the QPP address
 generators and of the interleaver's address logic for every accepted ROWS, the
 testbench with its throughput figure, coverage and mutants at both levels,
 the partition's full sign-off (`SIGNOFF PASS`), the top's placement within
-the period, the top's global route with no overflow, and the project's
-checks (routed yield rules, flat timing with hierarchy skew, scan shift
-through all chains of both levels, four-state reset check, the partitions'
-power in the top's analysis), each seen to fail on a bad input except the
-last, which waits for the top's sign-off run.
+the period, the top's global route with no overflow, and the scan shift
+through all 16 top chains (17,650 flops) on the global-routed top. The
+project's other checks are written and each was seen to fail on a bad input:
+the routed yield rules (run on the partition), flat timing with hierarchy
+skew and the partitions' power in the top's analysis (both waiting for the
+routed top), and the four-state reset check (in CI).
 
 Open: the partition's routed utilization (51.2% against 53%) and 8.9 um of
 clock wire on M4 above the leaf level; at the top, the clock tree (about
