@@ -78,18 +78,8 @@ proc leaf_buffer {pin} {
 
 # A buffer ahead of one input pin, beside the pin's present driver
 proc delay_pin {iterm name master} {
-  set block  [ord::get_db_block]
-  set parent [$iterm getNet]
-  set driver [[$parent getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  insert_clock_buffer $iterm $master $name ${name}_clock [$driver getLocation]
 }
 
 # --------------------------------------------------------------------------

@@ -14,17 +14,8 @@ set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set index 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set clock_pin [$gate findITerm CLK]
-  set parent    [$clock_pin getNet]
-  set buffer    [odb::dbInst_create $block $master "clock_gate_driver_$index"]
-  set net       [odb::dbNet_create $block "clock_gate_clock_$index"]
-  $net setSigType CLOCK
-  $clock_pin disconnect
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  $buffer setLocation {*}[$gate getLocation]
-  $buffer setPlacementStatus PLACED
+  insert_clock_buffer [$gate findITerm CLK] $master clock_gate_driver_$index \
+    clock_gate_clock_$index [$gate getLocation]
   incr index
 }
 puts "clock_gates: $index gates given a driver of their own"

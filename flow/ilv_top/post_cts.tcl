@@ -7,6 +7,7 @@ set flow_dir [file dirname [info script]]
 # Gated branches on location clusters as in the partition, then a driver
 # beside each gate
 source [file join $flow_dir .. ilv_channel gated_branches.tcl]
+source [file join $flow_dir clock_buffer.tcl]
 source [file join $flow_dir clock_gates.tcl]
 
 # --------------------------------------------------------------------------
