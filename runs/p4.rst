@@ -67,3 +67,5 @@ violations, so neither was kept. Utilization stays 51.2%; the outline for
 
 The partition's views were written again from this database, one corner a
 session.
+
+The routed partition is shown in ``ilv_channel_routed.png``.

@@ -9,10 +9,12 @@ Run T3: ilv_top to GDS, first pass
 1 Purpose and result
 ====================
 
-The top was taken from synthesis through the clock tree, global and detailed
-routing, fill and GDS with the flow of commit e455b75, against the views of
-run P4. This is the first full pass; its misses are listed in section 4 and
-in ``signoff/pending``.
+The top was taken from synthesis through the clock tree and global routing,
+and into detailed routing, with the flow of commit e455b75. Synthesis, placement and the clock
+tree read the partition views of run P3; global routing read those of run
+P4, written while the tree was built. With the P4 views the same tree stage
+gives 1,277 delay and 3,731 hold buffers. This is the first full pass; its
+misses are listed in section 4 and in ``signoff/pending``.
 
 2 Floorplan and global routing
 ==============================
