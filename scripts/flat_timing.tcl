@@ -296,10 +296,12 @@ proc report_spread {label arrivals limit} {
   lassign [lrange $sorted 0 1] early_pin early
   lassign [lrange $sorted end-1 end] late_pin late
   set skew [expr {$late - $early}]
-  puts [format "  %-12s %6d pins   min %7.1f   max %7.1f   skew %6.1f ps  (limit %d)" \
-        $label [dict size $arrivals] $early $late $skew $limit]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set bar [expr {$limit eq "" ? "not judged" : "limit $limit"}]
+  puts [format "  %-12s %6d pins   min %7.1f   mean %7.1f   max %7.1f   skew %6.1f ps  (%s)" \
+        $label [dict size $arrivals] $early $mean $late $skew $bar]
   puts [format "  %-12s earliest %s, latest %s" "" $early_pin $late_pin]
-  if {$skew > $limit} {
+  if {$limit ne "" && $skew > $limit} {
     fail [format "%s skew %.1f ps over %d ps" $label $skew $limit]
   }
 }
@@ -321,6 +323,33 @@ if {$unreached} {
 }
 
 report_spread hierarchy $arrivals 100
+
+# The top's own registers alone, which the limit does not bind
+set top_arrivals [dict filter $arrivals script {pin time} {
+  expr {![string match u_channel_* $pin]}
+}]
+report_spread top $top_arrivals ""
+
+# The top balances each partition by its pin and the view's insertion, so
+# the insertion inside each copy is shown against its pin's arrival
+foreach channel $channels {
+  set name [get_full_name $channel]
+  set pin_time {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $name/clk_core] -filter "direction == input"] {
+    set time [clock_arrival $pin clk_core]
+    if {$time ne ""} {
+      lappend pin_time $time
+    }
+  }
+  set inside [dict values [dict filter $arrivals key "$name/*"]]
+  if {![llength $pin_time] || ![llength $inside]} {
+    fail "$name: no clock arrival at its clk_core pin or registers"
+    continue
+  }
+  set pin_time [tcl::mathfunc::min {*}$pin_time]
+  puts [format "  %-12s pin %7.1f   inside %6.1f to %6.1f ps" $name $pin_time \
+        [expr {[tcl::mathfunc::min {*}$inside] - $pin_time}] [expr {[tcl::mathfunc::max {*}$inside] - $pin_time}]]
+}
 foreach channel $channels {
   set name [get_full_name $channel]
   report_spread $name [dict filter $arrivals key "$name/*"] 80
