@@ -105,24 +105,24 @@ Table 1. Review findings
 |      | pass a grid whose drop exceeds the top's     |          | instances drawing that power.            |                                    |
 |      | 1.5%.                                        |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I1   | Synthesis merges equal registers, so the     | serious  | The second reset stage is a kit flip-    | Run T2 (placed slack +6.2 ps);     |
-|      | eight per-partition reset stages and the     |          | flop (ilv_reset_stage) copied beside     | every testbench run.               |
+| I1   | Synthesis merges equal registers, so the     | serious  | The second reset stage is a kit flip-    | Run T2 (placed slack +6.2 ps).     |
+|      | eight per-partition reset stages and the     |          | flop (ilv_reset_stage) copied beside     | Every testbench run.               |
 |      | top's own became one flop driving about      |          | each unit it clears.                     |                                    |
 |      | 3,900 synchronous resets across 640 um (run  |          |                                          |                                    |
-|      | T1); placed setup slack was -703.5 ps.       |          |                                          |                                    |
+|      | T1). Placed setup slack was -703.5 ps.       |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I2   | The FIFO pop from the partition's in_ready   | serious  | The FIFO words are addressed by write    | Run T2; testbench runs workload,   |
-|      | selected the data of all 256 flops of a      |          | and read pointers; a pop moves two       | gaps and credit.                   |
+| I2   | The FIFO pop from the partition's in_ready   | serious  | The FIFO words are addressed by write    | Run T2. Testbench runs workload,   |
+|      | selected the data of all 256 flops of a      |          | and read pointers. A pop moves two       | gaps and credit.                   |
 |      | channel's FIFO, -312 ps at placement.        |          | pointer bits.                            |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I3   | A north strip of 15.66 um cannot carry the   | serious  | The north strip is 28.62 um and the top  | Run T3 (no overflow at global      |
 |      | top's horizontal wiring, since only M7 is    |          | 2.83:1.                                  | routing).                          |
-|      | free over the partitions; global routing     |          |                                          |                                    |
+|      | free over the partitions. Global routing     |          |                                          |                                    |
 |      | overflowed and did not converge.             |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I4   | The net into a south-row partition's clock   | serious  | A one-row pocket above each south-row    | Run T4 (24 ps of slew at the pin   |
 |      | pin is a leaf net, which the global router   |          | clock pin holds the pin's tap buffer,    | at global routing). The pocket's   |
-|      | does not hold to M6 and M7: from a tap in    |          | and the long net feeds that buffer on M6 | well reaches no tap (LVS, open in  |
+|      | does not hold to M6 and M7. From a tap in    |          | and the long net feeds that buffer on M6 | well reaches no tap (LVS, open in  |
 |      | the north strip it ran 215 um on M2 to M4    |          | and M7 (specification, section 8).       | signoff/pending).                  |
 |      | through a column channel, 557 ps of slew.    |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
@@ -133,9 +133,9 @@ Table 1. Review findings
 |      | the clock 1,168 ps after the root.           |          | table 7).                                |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I6   | The global router takes no M7 over the       | serious  | The south row's partition branch runs in | Run T5 (partition pins within 22   |
-|      | partitions: crossing nets and a south-row    |          | the row channel, so no clock net crosses | ps at global routing). The         |
+|      | partitions. Crossing nets and a south-row    |          | the row channel, so no clock net crosses | ps at global routing). The         |
 |      | tap's feed ran through the column channels   |          | a partition. For the signal crossings    | crossing check is open in          |
-|      | (221 um for a 97 um drop). Neither removing  |          | the cause is not found; they stay in the | signoff/pending.                   |
+|      | (221 um for a 97 um drop). Neither removing  |          | the cause is not found. They stay in the | signoff/pending.                   |
 |      | the reserved-track blockages, nor the M7     |          | channels.                                |                                    |
 |      | supply straps, nor the M6 and M7 layer       |          |                                          |                                    |
 |      | adjustments, nor blocking 95% of M2 to M6 in |          |                                          |                                    |
@@ -156,7 +156,7 @@ Table 1. Review findings
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I9   | The repair at global routing legalizes with  | serious  | From the tree stage on, nets with pins   | Run T5 (global routing completes). |
 |      | a reach of 27 um and stopped (DPL-0036) on   |          | north and south of the row channel are   |                                    |
-|      | buffers that it put on nets between the      |          | kept from repair; placement has buffered |                                    |
+|      | buffers that it put on nets between the      |          | kept from repair. Placement has buffered |                                    |
 |      | strips, in a column channel.                 |          | them in the strips.                      |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I10  | Cells that global placement left over the    | moderate | Every cell south of the north row that   | Run T5.                            |
@@ -176,16 +176,16 @@ Table 1. Review findings
 |      | ps late, which made hold at the partition    |          |                                          |                                    |
 |      | outputs optimistic at the top.               |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I13  | Run T4's top grid dropped 9.36% and 9.81%:   | serious  | A mesh of 2.0 um M8 and M9 straps (67%), | Run T5, the sign-off's ir check.   |
-|      | the partitions' current flowed sideways on   |          | denser M7 taps over the partitions' pins |                                    |
+| I13  | Run T4's top grid dropped 9.36% and 9.81%.   | serious  | A mesh of 2.0 um M8 and M9 straps (67%), | Run T5, the sign-off's ir check.   |
+|      | The partitions' current flowed sideways on   |          | denser M7 taps over the partitions' pins |                                    |
 |      | their 0.288 um M6 pins to few V6 arrays, and |          | and a bump checkerboard (specification,  |                                    |
 |      | M8 and M9 carried 10% a rail.                |          | section 9.1).                            |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I14  | The ECO stage's hold repair, on extracted    | serious  | The ECO stage stays out of the final     | Open (eco_hold_repair in           |
-|      | parasitics with the incremental router       |          | chain and writes a database of its own;  | signoff/pending).                  |
-|      | running, routed and legalized after every    |          | hold at the routed top stands as the     |                                    |
-|      | buffer: 13 buffers in 9 minutes for 4,064    |          | tree stage repaired it. The next round   |                                    |
-|      | endpoints. On placement estimates it         |          | must keep the new buffers off routed     |                                    |
+|      | parasitics with the incremental router       |          | chain and writes a database of its own.  | signoff/pending).                  |
+|      | running, routed and legalized after every    |          | Hold at the routed top stands as the     |                                    |
+|      | buffer (13 buffers in 9 minutes for 4,064    |          | tree stage repaired it. The next round   |                                    |
+|      | endpoints). On placement estimates it        |          | must keep the new buffers off routed     |                                    |
 |      | inserted about 2,500 hold buffers in a       |          | wires, or repair hold before detailed    |                                    |
 |      | minute, but legalized among the routed wires |          | routing on global-route parasitics.      |                                    |
 |      | they gave the reroute 590,000 violations in  |          |                                          |                                    |
@@ -202,30 +202,30 @@ Table 1. Review findings
 |      | budget added the routing move once and let   |          | and holds the pins to within 12 ps of    | off's clocks check.                |
 |      | the partition pins spread by a full balance  |          | the reference. By its allowed figures it |                                    |
 |      | step each way: pins at -12 and +12 ps that   |          | then reaches 100 ps with no margin,      |                                    |
-|      | then move 15 ps apart, with the 61 ps inside |          | which is stated; the design rests on the |                                    |
+|      | then move 15 ps apart, with the 61 ps inside |          | which is stated. The design rests on the |                                    |
 |      | a partition, reach 115 ps against 100.       |          | measured spreads.                        |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V2   | The port-skew budget took the top groups as  | serious  | Both groups are measured at global       | Run T5, the sign-off's clocks      |
 |      | 24 ps wide (they are 25) and the routing     |          | routing and after routing, and a move of | check (port skew of clk_core).     |
-|      | move once; with opposite moves the egress    |          | more than 15 ps between the two is       |                                    |
+|      | move once. With opposite moves the egress    |          | more than 15 ps between the two is       |                                    |
 |      | and ingress pin registers reach 55 ps        |          | explained in the run record.             |                                    |
 |      | against 45.5.                                |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| V3   | The clock trunk's two segments of 95 um of   | moderate | Kept as drawn; the estimate at the tree  | Run T5, the sign-off's clocks      |
+| V3   | The clock trunk's two segments of 95 um of   | moderate | Kept as drawn. The estimate at the tree  | Run T5, the sign-off's clocks      |
 |      | M7 each give 46 to 79 ps of slew at the far  |          | stage is 40 ps at SS at the repeater's   | check (clock slew at TT).          |
 |      | end at SS with a BUFx12 driver, near the 60  |          | input, and the routed figure is judged   |                                    |
 |      | ps limit at TT.                              |          | by the sign-off.                         |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V4   | The floorplan table gave the strips and rows | minor    | Table 6 gives every region's x and y     | The specification, section 7.1.    |
-|      | as y ranges only, so it did not tile the     |          | extent; the counts and the keep-out are  |                                    |
+|      | as y ranges only, so it did not tile the     |          | extent. The counts and the keep-out are  |                                    |
 |      | die, and left out the west margin, the       |          | corrected.                               |                                    |
-|      | column channels and the gap to the keep-out; |          |                                          |                                    |
-|      | the M7 track count over a partition was      |          |                                          |                                    |
+|      | column channels and the gap to the keep-out. |          |                                          |                                    |
+|      | The M7 track count over a partition was      |          |                                          |                                    |
 |      | 2,187, not 2,041, and the keep-out 64.0 um,  |          |                                          |                                    |
 |      | not 63.99.                                   |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V5   | The text said the channels carry only the    | minor    | Section 7.1 and 8.1 name the pockets and | Run T5 (no cell in a channel       |
-|      | four clock taps, but the trunk's repeater,   |          | what each holds; the pockets are 200     | outside a pocket, check-routed-    |
+|      | four clock taps, but the trunk's repeater,   |          | what each holds. The pockets are 200     | outside a pocket, check-routed-    |
 |      | the south row's partition branch and their   |          | sites wide.                              | top).                              |
 |      | delay buffers stand there too.               |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
@@ -251,13 +251,13 @@ Table 1. Review findings
 | V9   | The IR budget's measured shares added to     | moderate | The table gives the sum and the worst    | Run T5, the sign-off's ir check.   |
 |      | 10.1 mV, not the 10.3 mV worst node, and the |          | node apart, the margin is stated to rest |                                    |
 |      | margin left for the top's own cells was 0.2  |          | on the routed run, and the bump text is  |                                    |
-|      | mV; the bump text could be read as two or    |          | corrected.                               |                                    |
+|      | mV. The bump text could be read as two or    |          | corrected.                               |                                    |
 |      | three bumps a rail on a partition's middle   |          |                                          |                                    |
 |      | line.                                        |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| V10  | The partition-area table gave 51.1% routed   | minor    | Corrected; 124.20 um is a whole multiple | The specification, section 10.1;   |
-|      | where its own rows give 50.5%, and the       |          | of 2.16 um below the width that the      | run P5 (53.39%, check-routed-      |
-|      | narrowed core was said to be rounded down    |          | target leaves.                           | channel).                          |
+| V10  | The partition-area table gave 51.1% routed   | minor    | Corrected. The width of 124.20 um is a   | The specification, section 10.1.   |
+|      | where its own rows give 50.5%, and the       |          | whole multiple of 2.16 um below the      | Run P5 (53.39%,                    |
+|      | narrowed core was said to be rounded down    |          | width that the target leaves.            | check-routed-channel).             |
 |      | from 125.26 um.                              |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 

@@ -6,13 +6,13 @@
 Leedsichthys-ILV interface
 ==================================
 
-1 Overview
-==========
+1 Design
+========
 
-This document specifies what is seen at the ports of ``ilv_top`` and of the
-partition ``ilv_channel``, and at the AHB-Lite registers, fully enough to verify
-the block from its pins. Where two requests can meet on one address or
-resource, the outcome is stated, or it is stated that the order is free.
+``ilv_top`` takes the framer's information words for eight channels on its
+north edge and sends each channel's slots to its serializer on the south edge.
+It is configured and observed over AHB-Lite on the west edge. Each channel is
+served by one copy of the partition ``ilv_channel``.
 
 All times are in clock cycles of the named clock. A *cycle n* of ``clk_core`` is
 the interval between rising edges n and n+1. An input is *sampled* at a rising
@@ -31,9 +31,9 @@ Port                  Kind          Behaviour
 ====================  ============  =========================================================
 ``clk_core``          clock         1.1 GHz (0.909 ns) in mode ``func``, 100 MHz in ``shift``
 ``clk_ahb``           clock         400 MHz (2.5 ns), asynchronous to ``clk_core``
-``rst_core_n``        reset, low    asserted asynchronously, released at any time; the
-                                    top synchronizes the release to ``clk_core``
-``rst_ahb_n``         reset, low    HRESETn; asserted and released synchronously to
+``rst_core_n``        reset, low    asserted asynchronously, released at any time and
+                                    synchronized to ``clk_core`` by the top
+``rst_ahb_n``         reset, low    HRESETn, asserted and released synchronously to
                                     ``clk_ahb`` (sampled like an ``ahb_`` input)
 ====================  ============  =========================================================
 
@@ -91,35 +91,35 @@ mean clock arrival at the registers.
 
 Table 2. ``ilv_top`` ports
 
-=======================  =====  =====  ===========  ==============================================
-Port                     Dir    Edge   Clock        Budget and function
-=======================  =====  =====  ===========  ==============================================
-``ing_valid``            in     north  clk_core     500 ps; a word is presented
-``ing_channel[2:0]``     in     north  clk_core     500 ps; its channel
-``ing_data[63:0]``       in     north  clk_core     500 ps; the word, bit 63 first in time
-``ing_credit[7:0]``      out    north  clk_core     500 ps; one-cycle pulse per credit
-``ing_active``           out    north  clk_core     500 ps; core ready (section 3.1)
-``egr_slot[159:0]``      out    south  clk_core     365 ps; slot k of channel c on bit 20c+k
-``egr_mark[7:0]``        out    south  clk_core     365 ps; codeword start (section 3.2)
-``egr_row0[7:0]``        out    south  clk_core     365 ps; commutator at row 0
+=======================  =====  =====  ===========  =======  ================================
+Port                     Dir    Edge   Clock        Budget   Function
+=======================  =====  =====  ===========  =======  ================================
+``ing_valid``            in     north  clk_core     500 ps   a word is presented
+``ing_channel[2:0]``     in     north  clk_core     500 ps   its channel
+``ing_data[63:0]``       in     north  clk_core     500 ps   the word, bit 63 first in time
+``ing_credit[7:0]``      out    north  clk_core     500 ps   one-cycle pulse per credit
+``ing_active``           out    north  clk_core     500 ps   core ready (section 3.1)
+``egr_slot[159:0]``      out    south  clk_core     365 ps   slot k of channel c on bit 20c+k
+``egr_mark[7:0]``        out    south  clk_core     365 ps   codeword start (section 3.2)
+``egr_row0[7:0]``        out    south  clk_core     365 ps   commutator at row 0
 ``ahb_sel`` (HSEL)       in     west   clk_ahb      1.25 ns
-``ahb_addr[11:0]``       in     west   clk_ahb      1.25 ns; byte address
+``ahb_addr[11:0]``       in     west   clk_ahb      1.25 ns  byte address
 ``ahb_trans[1:0]``       in     west   clk_ahb      1.25 ns
 ``ahb_write``            in     west   clk_ahb      1.25 ns
 ``ahb_size[2:0]``        in     west   clk_ahb      1.25 ns
 ``ahb_wdata[31:0]``      in     west   clk_ahb      1.25 ns
 ``ahb_ready`` (HREADY)   in     west   clk_ahb      1.25 ns
 ``ahb_readyout``         out    west   clk_ahb      1.25 ns
-``ahb_resp``             out    west   clk_ahb      1.25 ns; 1 is ERROR
+``ahb_resp``             out    west   clk_ahb      1.25 ns  1 is ERROR
 ``ahb_rdata[31:0]``      out    west   clk_ahb      1.25 ns
-``ahb_irq``              out    west   clk_ahb      1.25 ns; level, section 4.4
-``clk_core``             in     south               1.1 GHz
-``clk_ahb``, resets      in     west                table 1
-``scan_en``              in     west                1 in mode ``shift``
-``scan_mode``            in     west                1 in mode ``shift``
+``ahb_irq``              out    west   clk_ahb      1.25 ns  level, section 4.4
+``clk_core``             in     south                        1.1 GHz
+``clk_ahb``, resets      in     west                         table 1
+``scan_en``              in     west                         1 in mode ``shift``
+``scan_mode``            in     west                         1 in mode ``shift``
 ``scan_in[15:0]``        in     west   shift        3.0 ns
 ``scan_out[15:0]``       out    west   shift        3.0 ns
-=======================  =====  =====  ===========  ==============================================
+=======================  =====  =====  ===========  =======  ================================
 
 3.1 Ingress and credits
 -----------------------
@@ -142,7 +142,7 @@ ready signal. Flow is controlled by credits:
 The block keeps its own count of each channel's unused credits. A word that
 arrives when that count is 0, or while ``ing_active`` is low, is dropped and
 sets ``STATUS.CREDIT_ERR[c]`` (if the core domain is out of reset). A credit
-pulse and a word of the same channel may meet in one cycle: the word is judged
+pulse and a word of the same channel may meet in one cycle. The word is judged
 against the count before that cycle's pulse, because the framer cannot have
 seen the pulse yet. A word sent on a credit is never lost, however the framer
 times it. Words are delivered to each channel in the order sent.
@@ -158,13 +158,13 @@ slicer and refills them as soon as it can.
 
 Each channel drives 20 slots every ``clk_core`` cycle on
 ``egr_slot[20c+19:20c]``, slot 0 (bit 20c) first in time. A symbol of value s
-(0 to 15) gives a pulse in slot s and none in the other 19 slots; slots 16 to
+(0 to 15) gives a pulse in slot s and none in the other 19 slots. Slots 16 to
 19 are the guard and never carry a pulse. Idle symbols have the value 0.
 
 The commutator of channel c's interleaver visits row ``t mod ROWS`` at
 interleaver input cycle t and advances every cycle, idle or not. ``egr_row0[c]``
 is asserted in each egress cycle that carries the output of row 0, so it pulses
-once every ``ROWS`` cycles; a symbol that enters row r leaves
+once every ``ROWS`` cycles. A symbol that enters row r leaves
 ``r * DEPTH * ROWS`` cycles later than it would from row 0, in an egress cycle
 that lies r cycles after an ``egr_row0`` pulse (modulo ``ROWS``).
 
@@ -178,8 +178,8 @@ arrives ``k + ((r0 + k) mod ROWS) * DEPTH * ROWS`` cycles after the mark.
 The latency L from the bit-interleaver read of a symbol (the ``clk_core`` edge
 at which the codeword banks take its read address) to the egress cycle that
 carries it at zero row delay is 13 cycles for every channel, within the
-specification's 14. The egress pin order (west to east: channel 0 to 7, slot 0
-to 19, then ``egr_mark`` and ``egr_row0`` of that channel) is given in the
+specification's 14. The egress pin order (channels 0 to 7 west to east, each
+as slots 0 to 19, then ``egr_mark`` and ``egr_row0``) is given in the
 hand-off file ``flow/ilv_top/serializer_pins.csv``.
 
 3.3 Information words to slots
@@ -202,21 +202,21 @@ credits stop.
 --------
 
 In mode ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1) chain k (0 to 15) runs
-from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 pass through partition k:
-``scan_in[k]`` feeds its chain 0, the end of its chain j feeds its chain j+1,
+from ``scan_in[k]`` to ``scan_out[k]``. Chain k of chains 0 to 7 passes through partition k,
+where ``scan_in[k]`` feeds its chain 0, the end of its chain j feeds its chain j+1,
 and the end of its chain 3 drives ``scan_out[k]``. Chains 8 to 15 hold the
 top's own flip-flops. ``scan_mode`` holds the core reset synchronizer's output
 inactive, and ``scan_en`` opens every clock gate. Chains shift on the rising
-edge of ``clk_core`` or ``clk_ahb`` for the flip-flops that those clocks reach;
-both ports carry the 100 MHz shift clock in mode ``shift``.
+edge of ``clk_core`` or ``clk_ahb`` for the flip-flops that those clocks reach.
+Both ports carry the 100 MHz shift clock in mode ``shift``.
 
 4 Registers
 ===========
 
 The AHB-Lite slave is 32 bits wide and decodes ``ahb_addr[11:2]``. Fabric
 registers answer with no wait state. Every transfer of size word (``ahb_size``
-= 2) is supported. A write of another size is ignored and answered with ERROR;
-a read of another size returns the whole word. An ERROR response takes two
+= 2) is supported. A write of another size is ignored and answered with ERROR.
+A read of another size returns the whole word. An ERROR response takes two
 cycles (``ahb_readyout`` = 0 with ``ahb_resp`` = 1, then both 1), as AHB-Lite
 requires. An unmapped address reads 0 and ignores writes, with an OKAY
 response. IDLE and BUSY transfers get OKAY with no effect.
@@ -234,8 +234,8 @@ Offset   Name        Access  Fields
 0x014    ``STATUS``  W1C     [7:0] UNDERFLOW, [15:8] CREDIT_ERR
 0x018    ``STATE``   RO      [7:0] APPLIED, [8] CFG_BUSY, [9] CORE_READY,
                              [10] SNAP_BUSY
-0x01C    ``SNAP``    WO      write: take a snapshot of all codeword counters;
-                             core-domain register, reads 0
+0x01C    ``SNAP``    WO      a write takes a snapshot of all codeword counters
+                             (core-domain register, reads 0)
 0x020    ``COUNT0``  RO      codeword count of channel 0 at the last snapshot
 ...      ...         ...     ...
 0x03C    ``COUNT7``  RO      codeword count of channel 7
@@ -250,7 +250,7 @@ Unlisted bits read 0. Every register but ``SNAP`` is in the fabric domain.
 because no codeword is complete. ``STATUS.CREDIT_ERR[c]`` is set when a word
 for channel c is dropped (section 3.1). Both are sticky and cleared by writing
 1. If a write of 1 and a new event of the same bit meet in one cycle, the bit
-stays set. Events reach ``STATUS`` within 16 ``clk_ahb`` cycles; several events
+stays set. Events reach ``STATUS`` within 16 ``clk_ahb`` cycles. Several events
 of one bit in that time set it once.
 
 4.2 Codeword counters
@@ -273,7 +273,7 @@ The applied enables live in the core domain. A transfer copies
 ``CTRL.ENABLE`` across by a four-phase handshake and then sets
 ``STATE.APPLIED``. A transfer starts on every write to ``CTRL`` and whenever
 either domain leaves reset. ``STATE.CFG_BUSY`` is 1 while a transfer runs or
-waits. A write to ``CTRL`` during a transfer does not disturb it; another
+waits. A write to ``CTRL`` during a transfer does not disturb it. Another
 transfer follows with the newest value, so the applied enables always end equal
 to ``CTRL.ENABLE``. A transfer completes within 16 ``clk_ahb`` cycles.
 

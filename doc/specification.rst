@@ -22,7 +22,7 @@ instances (``u_channel_0`` to ``u_channel_7``) of one hardened partition,
 top about 12,400 logic cells of its own, from the trial synthesis (section 10.1).
 The plan's estimate of 21,000 cells a partition was corrected after that run,
 because the row-pointer store keeps short per-row offsets and the remaining
-units are small; no function was left out.
+units are small. No function was left out.
 
 Data flows from north to south at both levels. The framer's words enter at the
 middle of the north edge and are carried along a north strip of top logic to a
@@ -479,7 +479,7 @@ south row's ingress, control, status and scan wires are to cross the north
 row on M7, and the north row's egress and scan wires the south row on M7 to
 the south strip. The global router takes no M7 over the partitions, however,
 and routes these nets through the column channels instead (Leedsichthys-ILV
-design review, row I6), which makes them about twice as long; the project's
+design review, row I6), which makes them about twice as long. The project's
 crossing check reports it. Every fourth M7 track over the whole top is blocked for the chip's
 buses. A partition's width holds 2,041 M7 tracks at 0.064 um pitch, of which
 1,531 are free, against about 100 crossing wires, the clock tree and the power
@@ -564,7 +564,7 @@ for hold buffers and detours at the egress flops. A
 north-row and a south-row copy then meet the same budget, and every channel
 keeps the latency of section 3.6. ``rst_n`` keeps the largest inside share
 for its buffer tree to every register. The minimum delays are 0, so hold
-inside holds against the top's fastest flop at the mean arrival; the skew
+inside holds against the top's fastest flop at the mean arrival. The skew
 between a launching top register and a capturing partition register is
 repaired at the top on the real tree (section 8.2). The shift mode gives the scan
 ports 4.0 ns, far from binding.
@@ -589,7 +589,7 @@ Part                   Structure
 south strip tree       a delay chain, then a balanced binary tree along the strip
                        whose eight taps stand at the centres of the egress
                        registers of channels 0 to 7, each tap driving leaf
-                       buffers of at most 12 registers; no net of it leaves the
+                       buffers of at most 12 registers. No net of it leaves the
                        strip
 north trunk            a net of 95 um up the middle column channel to a repeater
                        in a one-row pocket where that channel crosses the row
@@ -854,8 +854,8 @@ The routed database of run P3 holds 5,446 um2 of standard cells, taps and
 macros in the core of 10,645 um2, 51.2% against the 53% target, since the
 flow added 3 points after synthesis rather than 5. For 53% the core is
 5,446 / 0.53 = 10,276 um2. Its height is set by the banks (33.6 and 42.0 um
-tall), their halos and a band of logic between the two halves: rounded up to
-a whole multiple of 2.16 um it is 82.08 um, which leaves 6.48 um between the
+tall), their halos and a band of logic between the two halves. Rounded up to
+a whole multiple of 2.16 um, it is 82.08 um, which leaves 6.48 um between the
 halves' banks. The next multiple down, 79.92 um, would leave 0.32 um between
 the halos. The die is 130.68 x 86.40 um, frozen with the RTL, because the
 top's column pitch is built on its width.

@@ -4,7 +4,6 @@
 
 # Run as: ILV_CONFIG=flow/ilv_channel/config.mk ILV_ODB=<database>
 #         openroad -exit -no_splash scripts/check_floorplan.tcl
-# Every failed target prints FAIL with its figure, and the script exits 1.
 
 foreach name {ILV_CONFIG ILV_ODB} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -50,6 +49,7 @@ proc um {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
+# Macros and standard cells
 set macros {}
 set cells  {}
 foreach inst [$block getInsts] {
@@ -60,6 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Stage of the database
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -109,6 +110,7 @@ verdict [expr {$utilization <= $ceiling}] utilization \
 # Pin sides
 # --------------------------------------------------------------------------
 
+# Edge of each pin group
 set sides {
   north {clk_core rst_n in_valid in_ready in_data* cfg_enable sts_* scan_en scan_in*}
   south {out_slot* out_mark out_row0 scan_out*}
@@ -153,9 +155,7 @@ verdict [expr {![llength $misplaced]}] "pin sides" \
 # Macros
 # --------------------------------------------------------------------------
 
-# Codeword banks north, delay-line banks south, each flush with a core edge
-# (within a site), with its pins, which all sit on one side, facing at least
-# 14 um of free core and lying on M4 tracks.
+# Bank halves, edges and pins
 set halves {fakeregfile_128x64 north fakeram_256x64 south}
 set m4 [$tech findLayer M4]
 set m4_tracks [[$block findTrackGrid $m4] getGridY]
@@ -164,8 +164,8 @@ set m4_pitch  [$m4 getPitch]
 set min_row   [expr {14 * $dbu}]
 
 # At the freeze outline the delay-line banks (42.0 um) reach past the
-# core's middle, so the halves are told apart by the banks themselves: the
-# codeword banks stand wholly north of the delay-line banks
+# core's middle, so the halves are told apart by the banks themselves. The
+# codeword banks must stand wholly north of the delay-line banks.
 set south_top    [$core yMin]
 set north_bottom [$core yMax]
 foreach macro $macros {
@@ -210,7 +210,7 @@ foreach macro $macros {
     lappend problems "flush with no core edge"
   }
 
-  # Side of the pins, from their placed shapes
+  # Pin side and tracks
   set west_pins 0
   set east_pins 0
   set off_track 0
@@ -238,7 +238,7 @@ foreach macro $macros {
     lappend problems "$off_track pins off the M4 tracks"
   }
 
-  # Free core in front of the pins
+  # Free core before the pins
   set front [expr {$pin_side eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
   foreach other $macros {
     if {$other eq $macro} continue
@@ -270,7 +270,7 @@ set clock_layer [setting MIN_CLK_ROUTING_LAYER]
 verdict [expr {$max_layer eq "M6" && $clock_layer eq "M5"}] "routing settings" \
   "MAX_ROUTING_LAYER $max_layer, MIN_CLK_ROUTING_LAYER $clock_layer (M6 and M5 wanted: clock trunks on M5 and M6)"
 
-# Wire length of a routed net by layer
+# Wire length by layer
 proc wire_lengths {wire} {
   set lengths {}
   set decoder [odb::dbWireDecoder]
@@ -292,6 +292,7 @@ proc wire_lengths {wire} {
   return $lengths
 }
 
+# Nothing above M6
 set top_level [[$tech findLayer M6] getRoutingLevel]
 set high {}
 foreach net [$block getNets] {
@@ -332,8 +333,8 @@ verdict [expr {![llength $high]}] "top layer" \
   [expr {[llength $high] ? "above M6: [join [lrange [lsort -unique $high] 0 9] {, }]" : "no wire, strap or pin above M6"}]
 
 if {$routed} {
-  # The tree from clk_core through buffers and clock gates; a leaf net
-  # clocks a register or macro, a trunk net only buffers and gates.
+  # Clock tree from clk_core. A trunk net drives only buffers and gates,
+  # and a leaf net clocks a register or macro.
   set clock_nets [list [[$block findBTerm clk_core] getNet]]
   set low {}
   for {set i 0} {$i < [llength $clock_nets]} {incr i} {
@@ -403,6 +404,7 @@ proc scan_successors {net visited_nets} {
   return $found
 }
 
+# Chain trace
 set on_chain {}
 set chain_report {}
 set chain_problems {}
@@ -448,6 +450,7 @@ foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {
   lappend chain_report "$index: $length"
 }
 
+# Flops off the chains
 set plain {}
 set scan_flops 0
 foreach inst $cells {
@@ -472,8 +475,7 @@ verdict [expr {![llength $plain] && $scan_flops == [dict size $on_chain]}] "scan
 # Padding and keep-outs
 # --------------------------------------------------------------------------
 
-# Padding lives in the placer's session, so a database that is not yet
-# legal is legalized here with the flow's own padding, then measured.
+# Padding hooks and settings
 set hooks {PRE_DETAIL_PLACE_TCL PRE_REPAIR_TIMING_POST_PLACE_TCL PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL}
 set padding_script [flow_path [setting PRE_DETAIL_PLACE_TCL]]
 proc pads {hook_script} {
@@ -495,6 +497,8 @@ verdict [expr {![llength $missing] && [file exists $padding_script]}] "padding s
   [expr {[llength $missing] ? "not set: [join $missing {, }]" :
          "$padding_script before every legalization, one site beside every cell in global placement"}]
 
+# Padding lives in the placer's session, so a database that is not yet
+# legal is legalized here with the flow's own padding, then measured.
 set legal [expr {[catch {check_placement} result] == 0}]
 if {!$legal} {
   source $padding_script
@@ -504,7 +508,7 @@ if {!$legal} {
     [expr {$legal ? "the database was legalized with the flow's padding, in this session only" : "failed: $result"}]
 }
 
-# Rows by y, cells of each row by x; fill takes no site from the padding
+# Rows by y, cells of each row by x. Fill takes no site from the padding.
 set rows {}
 foreach inst $cells {
   if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
@@ -536,6 +540,7 @@ verdict [expr {$padded_cells && ![llength $unpadded]}] padding \
   [expr {[llength $unpadded] ? "[llength $unpadded] of $padded_cells cells with five or more signal pins lack a free site: [join [lrange $unpadded 0 4] {, }]" :
          "all $padded_cells cells with five or more signal pins have a free site each side"}]
 
+# Macro keep-outs
 set halo [expr {round([setting MACRO_ROWS_HALO_X] * $dbu)}]
 set intruders {}
 foreach inst $cells {
@@ -552,7 +557,7 @@ verdict [expr {![llength $intruders]}] "macro keep-outs" \
   [expr {[llength $intruders] ? "[llength $intruders] cells within [um $halo] um of a macro: [join [lrange $intruders 0 4] {, }]" :
          "no cell within [um $halo] um of a macro"}]
 
-# Channel interleaver between the delay-line banks: its own cells lie in
+# Channel interleaver between the delay-line banks. Its own cells lie in
 # the span from the west to the east delay-line bank, in the gaps between
 # the banks or in the band above them, below the codeword banks. Buffers
 # that placement and repair add are not counted.

@@ -28,8 +28,8 @@ except (OSError, KeyError, ValueError) as error:
     sys.exit(1)
 
 # Each copy stands in the top's instance table, whose rows give a macro no
-# power of its own: the command adds the macros' power to the figure
-# macro_power_mw, which must be the copies at the partition run's power
+# power of its own. The command adds the macros' power to the figure
+# macro_power_mw, which must be the copies at the partition run's power.
 copies = []
 try:
     with open(f"{args.top}/power/instances.tsv") as stream:
@@ -43,6 +43,7 @@ except (OSError, KeyError, ValueError) as error:
     print("PARTITION_POWER FAIL")
     sys.exit(1)
 
+# Copies and their power
 if len(copies) != args.copies:
     failures.append(f"{len(copies)} instances of {args.cell} in the top's table, not {args.copies}")
 expected_mw = args.copies * partition_mw
@@ -52,7 +53,7 @@ print(f"{'PASS' if within else 'FAIL'} macro power {macro_mw:.3f} mW in the top'
 if not within:
     failures.append(f"the top's macro power is {macro_mw:.3f} mW, not {expected_mw:.3f} mW")
 
-# The top's drop analysis read that power
+# Drop analysis of both rails
 for net in ("VDD", "VSS"):
     try:
         with open(f"{args.top}/ir/{net}.log") as stream:
@@ -61,6 +62,7 @@ for net in ("VDD", "VSS"):
     except OSError as error:
         failures.append(f"no drop analysis of {net}: {error}")
 
+# Verdict
 for failure in failures:
     print(f"FAIL {failure}")
 print("PARTITION_POWER FAIL" if failures else "PARTITION_POWER PASS")

@@ -4,7 +4,7 @@
 
 # Usage, from the repository root:
 #   ILV_TOP_ODB=build/ilv_top/.../3_3_place_gp.odb openroad -exit check_top_floorplan.tcl
-# Every target is checked and printed; any miss ends the run with an error.
+
 set failures {}
 
 proc fail {message} {
@@ -25,7 +25,7 @@ proc overlaps {box lx ly ux uy} {
   return [expr {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly}]
 }
 
-# A buffer whose output drives one partition clock pin, within 5 um of it
+# Partition clock pin tap
 proc drives_partition_clock {inst} {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     return 0
@@ -48,6 +48,7 @@ proc drives_partition_clock {inst} {
             [expr {[$pin xMax] + $reach}] [expr {[$pin yMax] + $reach}]]
 }
 
+# Placed top
 if {![info exists ::env(ILV_TOP_ODB)] || ![file exists $::env(ILV_TOP_ODB)]} {
   error "check_top_floorplan: set ILV_TOP_ODB to a placed database of ilv_top"
 }
@@ -75,7 +76,7 @@ if {$aspect < 2.8 || $aspect > 3.2} {
 # Partitions
 # --------------------------------------------------------------------------
 
-# Column k holds channel 2k north and 2k+1 south, columns west to east
+# Partition instances
 set boxes {}
 set orient_ok 1
 for {set channel 0} {$channel < 8} {incr channel} {
@@ -98,6 +99,7 @@ if {$orient_ok && [dict size $boxes] == 8} {
   pass "eight partitions fixed in orientation R0"
 }
 
+# Column k holds channel 2k north of 2k+1, columns west to east
 if {[dict size $boxes] == 8} {
   set columns_ok 1
   for {set column 0} {$column < 4} {incr column} {
@@ -130,7 +132,7 @@ if {[dict size $boxes] == 8} {
   }
 
   # Channels hold no cell but the buffer beside each south-row partition's
-  # clock pin, which drives that pin alone
+  # clock pin, which drives that pin alone.
   set channels {}
   for {set column 0} {$column < 3} {incr column} {
     set west [dict get $boxes [expr {2 * $column + 1}]]
@@ -165,7 +167,7 @@ if {[dict size $boxes] == 8} {
 # PLL keep-out
 # --------------------------------------------------------------------------
 
-# A tenth of the width by a third of the height at the south-east corner
+# Keep-out box, south-east corner
 set keepout [list [expr {[$die xMax] - [$die dx] / 10}] [$die yMin] [$die xMax] \
                   [expr {[$die yMin] + [$die dy] / 3}]]
 
@@ -181,7 +183,7 @@ if {[llength $in_keepout]} {
   pass "no cell in the keep-out [lmap value $keepout {um $value}]"
 }
 
-# Above it only taps, the clock root and decap
+# Cells above the keep-out
 set above {}
 foreach inst [$block getInsts] {
   if {![overlaps [$inst getBBox] [lindex $keepout 0] [lindex $keepout 3] [$die xMax] [$die yMax]]} continue
@@ -203,7 +205,7 @@ if {[llength $above]} {
   pass "above the keep-out only taps, clock cells and decap"
 }
 
-# Every layer below M8 is blocked over the whole keep-out
+# Blockages below M8
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   set covered 0
   foreach obstruction [$block getObstructions] {
@@ -219,7 +221,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   }
 }
 
-# No signal wire or pin below M8 in it, where routing exists
+# Signal wiring in the keep-out
 set low_layers {M1 M2 M3 M4 M5 M6 M7}
 set signal_shapes {}
 set routed_nets 0
@@ -274,6 +276,7 @@ proc edge_of {box} {
   return inside
 }
 
+# Edge of each pin group
 set sides {
   ing_*        north
   egr_*        south
@@ -310,7 +313,7 @@ if {[llength $misplaced]} {
   pass "every pin on its edge"
 }
 
-# Ingress in the middle third of the north edge
+# Ingress pins, middle third
 set outside {}
 foreach bterm [$block getBTerms] {
   if {![string match ing_* [$bterm getName]]} continue
@@ -325,7 +328,7 @@ if {[llength $outside]} {
   pass "ingress pins in the middle third of the north edge"
 }
 
-# clk_core between the partition grid and the keep-out
+# clk_core pin position
 set clock_box [pin_box [$block findBTerm clk_core]]
 if {$clock_box ne "" && [dict size $boxes] == 8 &&
     ([$clock_box xMin] < [[dict get $boxes 7] xMax] || [$clock_box xMax] > [lindex $keepout 0])} {
@@ -334,7 +337,7 @@ if {$clock_box ne "" && [dict size $boxes] == 8 &&
   pass "clk_core just west of the keep-out"
 }
 
-# Egress in the serializer order, each channel below its partition
+# Egress order and columns
 set csv [open flow/ilv_top/serializer_pins.csv]
 set order {}
 foreach line [split [read $csv] "\n"] {
@@ -377,8 +380,7 @@ if {[llength $order] != 176} {
 # Reserved M7 tracks
 # --------------------------------------------------------------------------
 
-# Every fourth track of the M7 grid carries a full-height blockage, and no
-# supply metal on M7 touches one
+# Blockage on every fourth track
 set m7     [$tech findLayer M7]
 set tracks [[$block findTrackGrid $m7] getGridX]
 set half   [expr {[$m7 getWidth] / 2}]
@@ -403,6 +405,7 @@ if {[llength $missing]} {
   pass "[expr {([llength $tracks] + 3) / 4}] of [llength $tracks] M7 tracks blocked over the full height"
 }
 
+# Supply metal off the reserved tracks
 set on_reserved {}
 set reserved_spans [lsort -integer -index 0 [dict values $blocked]]
 foreach net [$block getNets] {

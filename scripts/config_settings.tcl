@@ -14,6 +14,7 @@ foreach line [split $text "\n"] {
   }
 }
 
+# Value of one setting, empty if unset
 proc setting {key} {
   if {![dict exists $::settings $key]} {
     return ""

@@ -2,7 +2,7 @@
 # checks.mk  Four-state and scan shift simulations
 # ==========================================================================
 
-# Included by the top Makefile; paths count from the repository root.
+# Included by the top Makefile, with paths from the repository root.
 FLOW_HOME       ?= /opt/orfs/flow
 STDCELL_VERILOG  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS_WORK      = build/checks
@@ -32,7 +32,7 @@ xcheck:
 # Scan shift simulation of a placed netlist
 # --------------------------------------------------------------------------
 
-# The partition by default. The netlist is written from SCAN_ODB; another
+# The partition by default. The netlist is written from SCAN_ODB. Another
 # netlist of the same design can be simulated against that database's
 # chains by setting SCAN_NETLIST.
 SCAN_ODB        ?= $(ILV_CHANNEL_RESULTS)/3_3_place_gp.odb
@@ -48,10 +48,10 @@ SCAN_NETLIST    ?= $(SCAN_WRITTEN)
 SCAN_WORK        = $(CHECKS_WORK)/scan/$(SCAN_TOP)
 
 # The kit's Verilog covers RVT only, so the L and SL cells get renamed
-# copies under build/. In every copy a flop's output takes 1 ns: the models
-# have no delays, and with a clock tree in the netlist a flop on a later
-# branch took its neighbour's new value in the same edge, so five chains of
-# the global-routed top measured 2 to 15 stages short.
+# copies under build/. In every copy a flop's output takes 1 ns, because
+# the models have no delays. With a clock tree in the netlist a flop on a
+# later branch took its neighbour's new value in the same edge, and five
+# chains of the global-routed top measured 2 to 15 stages short.
 SCAN_CELL_WORK   = $(CHECKS_WORK)/cells
 SCAN_KIT_CELLS   = $(filter-out %/dff.v,$(wildcard $(STDCELL_VERILOG)/*.v))
 scan_cells       = $(foreach vt,R L SL,$(patsubst $(STDCELL_VERILOG)/%.v,$(1)/%_$(vt).v,$(SCAN_KIT_CELLS)))

@@ -39,7 +39,8 @@ FLAT_TARGETS        = $(addprefix flat-timing-,$(FLAT_RUNS))
 
 .PHONY: flat-timing $(FLAT_TARGETS)
 
-# Every corner and mode runs, even after a failure, and the target fails at the end
+# Every corner and mode runs, even after a failure, and the target fails at
+# the end.
 flat-timing:
 	@status=0; \
 	for run in $(FLAT_RUNS); do \

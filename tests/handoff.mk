@@ -29,8 +29,7 @@ HANDOFF_SDC_ilv_channel_shift = flow/ilv_channel/shift.sdc
 HANDOFF_SDC_ilv_top_func      = flow/ilv_top/ilv_top.sdc
 HANDOFF_SDC_ilv_top_shift     = flow/ilv_top/ilv_top.sdc
 
-# Abstract layers: signal layers obstructed, supply pin layers and the
-# layer whose reserved tracks stay open
+# Abstract layers (blocked, supply, reserved)
 HANDOFF_BLOCKED_ilv_channel  = M1 M2 M3 M4 M5 M6
 HANDOFF_SUPPLY_ilv_channel   = M6
 HANDOFF_RESERVED_ilv_channel = none
@@ -38,13 +37,13 @@ HANDOFF_BLOCKED_ilv_top      = M1 M2 M3 M4 M5 M6 M7
 HANDOFF_SUPPLY_ilv_top       = M8 M9
 HANDOFF_RESERVED_ilv_top     = M7
 
-# Boundary timing of the top's view against flat timing, ps
+# View against flat timing (ps)
 HANDOFF_TIMING_TOLERANCE = 10
 
 HANDOFF_OPENROAD        = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STA             = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 
-# A run's output goes to its log; a failed run shows the log's end
+# Run into its own log
 handoff_run = mkdir -p $(HANDOFF_DIR)/logs; \
               $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 || \
               { tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; echo "handoff: $(1) failed"; exit 1; }
@@ -61,7 +60,7 @@ HANDOFF_LEF     = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/lef/$(level).
 HANDOFF_GDS     = $(HANDOFF_DIR)/gds/ilv_top.gds
 HANDOFF_VIEWS   = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_VERILOG) $(HANDOFF_SPEF) $(HANDOFF_SDC)
 
-# Parasitics of one level and corner, with the platform's extraction rules
+# Parasitics per level and corner
 define handoff_spef_rule
 $(HANDOFF_DIR)/spef/$(1)_$(2).spef: scripts/handoff/extract.tcl
 	@$$(call handoff_run,spef_$(1)_$(2),ILV_ODB=$$(HANDOFF_ODB_$(1)) ILV_CORNER=$(2) \
@@ -69,6 +68,7 @@ $(HANDOFF_DIR)/spef/$(1)_$(2).spef: scripts/handoff/extract.tcl
 	@echo "handoff: $$@"
 endef
 
+# Netlist per level
 define handoff_verilog_rule
 $(HANDOFF_DIR)/verilog/$(1).v: scripts/handoff/extract.tcl
 	@$$(call handoff_run,verilog_$(1),ILV_ODB=$$(HANDOFF_ODB_$(1)) ILV_CORNER=none \
@@ -76,7 +76,7 @@ $(HANDOFF_DIR)/verilog/$(1).v: scripts/handoff/extract.tcl
 	@echo "handoff: $$@"
 endef
 
-# The top's view of a corner and mode reads the partition's view of the same
+# The top's view reads the partition's view of the same corner and mode.
 handoff_partition_view = $(if $(filter ilv_top,$(1)),$(HANDOFF_DIR)/lib/ilv_channel_$(2)_$(3).lib)
 
 define handoff_lib_rule
@@ -100,6 +100,7 @@ $(HANDOFF_DIR)/sdc/$(1)_$(2).sdc: $(HANDOFF_DIR)/spef/$(1)_slow.spef $(call hand
 	@echo "handoff: $$@"
 endef
 
+# LEF abstract per level
 define handoff_lef_rule
 $(HANDOFF_DIR)/lef/$(1).lef: scripts/handoff/abstract_lef.tcl
 	@$$(call handoff_run,lef_$(1),ILV_ODB=$$(HANDOFF_ODB_$(1)) ILV_LEF=$$@ \
@@ -116,7 +117,7 @@ $(foreach level,$(HANDOFF_LEVELS),\
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
     $(eval $(call handoff_lib_rule,$(level),$(corner),$(mode))))))
 
-# The kit's SRAM macros have no layout, so their cells stay empty
+# The kit's SRAM macros have no layout, so their cells stay empty.
 $(HANDOFF_GDS): scripts/handoff/merge_gds.py
 	@$(call handoff_run,gds_ilv_top,$(PYTHON_EXE) scripts/handoff/merge_gds.py \
 	  --top $(HANDOFF_TOP_GDS) --partition $(HANDOFF_CHANNEL_GDS) \
@@ -133,7 +134,7 @@ HANDOFF_CHECKS = handoff-check-lef handoff-check-timing handoff-check-pins
 .PHONY: handoff handoff-inputs handoff-views $(HANDOFF_CHECKS) handoff-doc \
         handoff-check-bad handoff-check-lef-bad handoff-check-timing-bad handoff-check-pins-bad
 
-# LEF abstract against the routed database of its level
+# LEF abstract against its database
 handoff_lef_check = ILV_ODB=$(HANDOFF_ODB_$(1)) ILV_LEF=$(2) ILV_BLOCKED_LAYERS='$(HANDOFF_BLOCKED_$(1))' \
                     ILV_SUPPLY_LAYERS='$(HANDOFF_SUPPLY_$(1))' ILV_RESERVED_LAYER=$(HANDOFF_RESERVED_$(1)) \
                     $(HANDOFF_OPENROAD) scripts/handoff/check_lef.tcl
@@ -180,8 +181,7 @@ handoff-check-timing-%:
 	@tclsh scripts/handoff/compare_boundary.tcl $(HANDOFF_DIR)/checks/flat_$*.tsv \
 	  $(HANDOFF_DIR)/checks/view_$*.tsv $(HANDOFF_TIMING_TOLERANCE) $* | tee $(HANDOFF_DIR)/checks/timing_$*.log
 
-# Serializer pin order of the routed top against the committed pin file
-# and the table in the integration notes
+# Serializer pin order
 handoff_pins_check = ILV_ODB=$(HANDOFF_TOP_ODB) ILV_REFERENCE=$(1) ILV_CSV=$(2).csv ILV_TABLE=$(2).rst \
                      ILV_DOC=doc/integration.rst $(HANDOFF_OPENROAD) scripts/handoff/serializer_order.tcl
 
@@ -192,7 +192,7 @@ handoff-check-pins:
 	status=$$?; grep -E '^(serializer:|FAIL|SERIALIZER )' $(HANDOFF_DIR)/checks/serializer_pins.log; \
 	tail -n 1 $(HANDOFF_DIR)/checks/serializer_pins.log | grep -q '^SERIALIZER PASS' && exit $$status; exit 1
 
-# Writes the routed top's pin table into the integration notes
+# Pin table of the integration notes
 handoff-doc:
 	@mkdir -p $(HANDOFF_DIR)
 	ILV_UPDATE_DOC=1 $(call handoff_pins_check,flow/ilv_top/serializer_pins.csv,$(HANDOFF_DIR)/serializer_pins)
@@ -217,7 +217,7 @@ handoff-power:
 # Bad inputs
 # --------------------------------------------------------------------------
 
-# Each check must fail on a perturbed copy of its input; these targets
+# Each check must fail on a perturbed copy of its input, and these targets
 # pass only when it does. They read the views of the last 'make handoff'.
 HANDOFF_BAD = $(HANDOFF_DIR)/bad
 
@@ -236,7 +236,7 @@ handoff-check-lef-bad:
 	@grep -E '^(FAIL|LEF )' $(HANDOFF_BAD)/lef.log
 	@echo "handoff: the LEF check failed on the perturbed abstract, as it must"
 
-# The fast corner's view against slow flat timing
+# Fast view against slow timing
 handoff-check-timing-bad:
 	@mkdir -p $(HANDOFF_BAD)
 	@$(call handoff_run,view_boundary_bad,ILV_SIDE=view ILV_CORNER=slow ILV_LIBERTY='$(HANDOFF_LIBS_slow)' \
@@ -248,7 +248,7 @@ handoff-check-timing-bad:
 	@grep -E '^(FAIL|TIMING )' $(HANDOFF_BAD)/timing.log | tail -n 4
 	@echo "handoff: the timing check failed on the wrong corner's view, as it must"
 
-# Two neighbouring pins of channel 3 exchanged in a copy of the pin file
+# Two egress pins exchanged
 handoff-check-pins-bad:
 	@mkdir -p $(HANDOFF_BAD)
 	@sed -e 's/,egr_slot\[64\],/,held,/' -e 's/,egr_slot\[65\],/,egr_slot[64],/' -e 's/,held,/,egr_slot[65],/' \
@@ -274,7 +274,7 @@ handoff-inputs:
 handoff-views: $(HANDOFF_VIEWS)
 
 # Every view is written afresh, and every view and check that can be
-# made is; the target fails at the end if one failed.
+# made is. The target fails at the end if one failed.
 handoff:
 	@started=$$(date +%s); \
 	rm -rf $(HANDOFF_DIR); \

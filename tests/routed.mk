@@ -2,11 +2,15 @@
 # routed.mk  Yield rules on the routed databases
 # ==========================================================================
 
-# Included by the top Makefile after the flow fragments; paths count from
-# the repository root. Neither target rebuilds its database.
+# Included by the top Makefile after the flow fragments, with paths from
+# the repository root. No target rebuilds its database.
 ROUTED_WORK         ?= build/checks/routed
 ROUTED_CHANNEL_ODB  ?= build/ilv_channel/results/asap7/ilv_channel/base/6_final.odb
 ROUTED_TOP_ODB      ?= build/ilv_top/results/asap7/ilv_top/base/6_final.odb
+
+# --------------------------------------------------------------------------
+# Yield rules of both levels
+# --------------------------------------------------------------------------
 
 .PHONY: check-routed check-routed-channel check-routed-top
 
@@ -26,7 +30,7 @@ check-routed-top:
 # Partition power in the top's analysis
 # --------------------------------------------------------------------------
 
-# Reads the two sign-off runs; each copy must draw its partition's own power.
+# Reads the two sign-off runs. Each copy must draw its partition's own power.
 .PHONY: check-partition-power
 check-partition-power:
 	python3 scripts/check_partition_power.py --top build/signoff/ilv_top --partition build/signoff/ilv_channel

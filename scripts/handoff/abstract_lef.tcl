@@ -29,6 +29,7 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
+# LEF numbers and shapes
 proc um {value} {
   set text [format %.4f [expr {double($value) / $::dbu}]]
   return [regsub {\.?0+$} $text ""]
@@ -95,6 +96,7 @@ proc supply_pin {bterm layers} {
   return $lines
 }
 
+# Pins by name
 set pins {}
 set signal_count 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
@@ -112,7 +114,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 
 # Every signal layer of the level is blocked over the whole outline. On the
 # reserved layer the tracks that the database blocks over its full height
-# stay open for the chip's wires: each opening reaches the edges of the
+# stay open for the chip's wires. Each opening reaches the edges of the
 # wires on the neighbouring tracks. The database's other obstructions on
 # that layer, such as the PLL keep-out, close the openings where they lie.
 set die_box [corners $die]

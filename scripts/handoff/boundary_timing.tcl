@@ -2,10 +2,6 @@
 # boundary_timing.tcl  Top boundary slacks, flat or from its view
 # ==========================================================================
 
-# Both sides get the same plain constraints, so that their slacks differ
-# only by the view: each port delay is 0 from its clock at the port, and
-# the clock ports are undriven, as in the view. write_timing_model leaves
-# the derates out of the view's arcs, so neither side has them.
 proc input {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -26,6 +22,7 @@ if {$side ni {flat view}} {
   exit 1
 }
 
+# Input files
 set inputs $liberty
 if {$side eq "flat"} {
   set channel_netlist [input ILV_CHANNEL_NETLIST]
@@ -61,7 +58,7 @@ if {$side eq "flat"} {
 } else {
   read_liberty $view
 
-  # A wrapper holds the view's cell, one port for each of its buses and pins
+  # Wrapper around the view's cell
   set widths {}
   foreach pin [get_lib_pins ilv_top/*] {
     set name [get_name $pin]
@@ -98,6 +95,10 @@ if {$side eq "flat"} {
 # Constraints (ps, fF)
 # --------------------------------------------------------------------------
 
+# Both sides get the same plain constraints, so that their slacks differ
+# only by the view. Each port delay is 0 from its clock at the port, and
+# the clock ports are undriven, as in the view. write_timing_model leaves
+# the derates out of the view's arcs, so neither side has them.
 create_clock -name clk_core -period 909.0  [get_ports clk_core]
 create_clock -name clk_ahb  -period 2500.0 [get_ports clk_ahb]
 set_propagated_clock [all_clocks]
@@ -105,7 +106,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4.0 [all_outputs]
 
-# Boundary ports by clock; rst_core_n, scan and the clocks are left out
+# Boundary ports by clock (no rst_core_n, scan or clocks)
 set boundary [dict create \
   clk_core [list inputs  [get_ports {ing_valid ing_channel[*] ing_data[*]}] \
                  outputs [get_ports {ing_credit[*] ing_active egr_slot[*] egr_mark[*] egr_row0[*]}]] \
@@ -130,7 +131,7 @@ if {$side eq "flat"} {
 # Slacks
 # --------------------------------------------------------------------------
 
-# Worst slack of each port against its own clock, setup and hold
+# Worst slack of a port
 proc port_slack {port clock delay} {
   if {[get_property $port direction] eq "input"} {
     set ends [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay]
@@ -147,6 +148,7 @@ proc port_slack {port clock delay} {
   return $worst
 }
 
+# Slack table
 file mkdir [file dirname $output]
 set out [open $output w]
 puts $out "port\tclock\tsetup_ps\thold_ps"

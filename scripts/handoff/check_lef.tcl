@@ -33,8 +33,7 @@ foreach file [list $odb $lef] {
   }
 }
 
-# The abstract is read by the tool's own LEF reader into the session of
-# the routed database, as a master beside the block.
+# Routed database and its abstract
 read_db $odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -108,7 +107,7 @@ dict for {name entry} $database_pins {
   lassign $entry type direction shapes
   lassign [dict get $abstract_pins $name] lef_type lef_direction lef_shapes
   if {$type in {POWER GROUND}} {
-    # Supply pins: every pin shape of the database, and straps on every supply layer
+    # Supply pin shapes and layers
     if {$lef_type ne $type} {
       fail "supply pin $name is $lef_type in the abstract, $type in the database"
     }
@@ -161,7 +160,7 @@ proc covers {boxes x y} {
   return 0
 }
 
-# The database's reserved tracks and its other obstructions (the keep-out)
+# Reserved tracks and keep-outs
 set reserved {}
 set keepouts {}
 foreach obstruction [$block getObstructions] {
@@ -176,7 +175,7 @@ foreach obstruction [$block getObstructions] {
 
 set reserved [lsort -integer $reserved]
 
-# A probe of points over the outline on each blocked layer; on the reserved
+# A probe of points over the outline on each blocked layer. On the reserved
 # layer the probe stands between the reserved tracks.
 set columns 64
 set rows    16
@@ -205,7 +204,7 @@ foreach layer $blocked_layers {
   }
 }
 
-# Keep-out obstructions of the database stand in the abstract on their layers
+# Keep-outs in the abstract
 dict for {layer boxes} $keepouts {
   foreach box $boxes {
     lassign $box lx ly ux uy
@@ -222,7 +221,7 @@ if {[dict size $keepouts]} {
   puts "lef: keep-out obstructions of the database on [lsort [dict keys $keepouts]] covered"
 }
 
-# Every reserved track stays open outside the keep-out, over its full height
+# Reserved tracks left open
 if {$reserved_layer ne "none"} {
   if {![llength $reserved]} {
     fail "no reserved $reserved_layer track in the database"

@@ -31,14 +31,15 @@ proc read_slacks {path} {
   return $slacks
 }
 
+# Both slack tables
 set flat [read_slacks $flat_file]
 set view [read_slacks $view_file]
 if {[lsort [dict keys $flat]] ne [lsort [dict keys $view]]} {
   fail "the two files list different ports"
 }
 
-# Worst difference (view - flat) by port group and check; a positive
-# difference means the view is optimistic
+# Worst difference per port group and check. A positive difference
+# (view - flat) means the view is optimistic.
 set groups {}
 set compared 0
 set unread {}
@@ -65,6 +66,7 @@ dict for {port entry} $flat {
   }
 }
 
+# Group table
 puts [format "%-14s %-6s %10s %10s %10s  %s" group check flat_ps view_ps diff_ps "worst port"]
 dict for {key entry} [lsort -stride 2 -index 0 $groups] {
   lassign $key group check

@@ -22,6 +22,7 @@ foreach file [list $odb $rules] {
   }
 }
 
+# Routed database
 read_db $odb
 set block [ord::get_db_block]
 puts "extract: [$block getName] from $odb, corner $corner"
@@ -36,7 +37,7 @@ if {$spef ne ""} {
   puts "extract: wrote $spef"
 }
 
-# The netlist leaves out cells without a signal pin (taps, fill, decap)
+# Netlist without physical-only cells
 if {[info exists ::env(ILV_VERILOG)] && $::env(ILV_VERILOG) ne ""} {
   set physical {}
   foreach library [[ord::get_db] getLibs] {

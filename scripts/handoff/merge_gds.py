@@ -32,6 +32,10 @@ def cell_summary(layout, name):
     return cell.bbox(), cell.child_instances(), cell.is_empty()
 
 
+# --------------------------------------------------------------------------
+# Layouts
+# --------------------------------------------------------------------------
+
 # Partition layout
 partition = db.Layout()
 partition.read(arguments.partition)
@@ -40,7 +44,7 @@ if partition_tops != [arguments.partition_name]:
     fail(f"{arguments.partition} has top cells {partition_tops}, not {arguments.partition_name}")
 partition_cell = cell_summary(partition, arguments.partition_name)
 
-# Top layout as the flow wrote it
+# Top layout from the flow
 layout = db.Layout()
 layout.read(arguments.top)
 tops = [cell.name for cell in layout.top_cells()]
@@ -56,7 +60,7 @@ else:
     print(f"gds: {arguments.top} already holds {arguments.partition_name} with "
           f"{before[1]} instances; the partition's own GDS has {partition_cell[1]}")
 
-# The top must have been built around a partition of the same outline
+# Partition outline in the top
 if before is not None and not before[2] and partition_cell is not None:
     if before[0] != partition_cell[0]:
         scale = layout.dbu
@@ -100,6 +104,10 @@ dbu = layout.dbu
 box = top_cell.bbox()
 print(f"gds: {top_name} {box.width() * dbu:.3f} x {box.height() * dbu:.3f} um, "
       f"{sum(1 for _ in layout.each_cell())} cells, {placed} copies of {arguments.partition_name}")
+
+# --------------------------------------------------------------------------
+# Output
+# --------------------------------------------------------------------------
 
 if failures:
     print("GDS FAIL")

@@ -2,7 +2,6 @@
 # power_slow.tcl  Workload power of a level at one corner
 # ==========================================================================
 
-# Reads the activity that the sign-off command took from the workload run
 proc input {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "POWER FAIL: $name is not set"
@@ -24,6 +23,7 @@ foreach file [list $odb $spef $sdc $activity {*}$liberty] {
   }
 }
 
+# Design and constraints
 suppress_msg 1212
 foreach file $liberty {
   read_liberty $file
@@ -34,12 +34,14 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# The SDC's loads come after the parasitics, which are read again for them
+# Read the parasitics again, because the SDC sets its loads after them.
 read_spef $spef
 
+# Workload activity from the sign-off run
 namespace eval ::so {}
 source $activity
 
+# Power report
 report_power
 set totals [sta::design_power [sta::cmd_scene]]
 puts [format "POWER %s total %.3f mW, internal %.3f, switching %.3f, leakage %.3f" $level \

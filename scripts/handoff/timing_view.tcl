@@ -2,9 +2,8 @@
 # timing_view.tcl  One corner and mode's Liberty view or SDC
 # ==========================================================================
 
-# One session writes one view: with several corners loaded, the fast view
-# gets the slow corner's delays. With ILV_WRITE=sdc the session writes the
-# mode's constraints as the SDC resolves them on this layout instead.
+# One session writes one view, because with several corners loaded the
+# fast view gets the slow corner's delays.
 proc input {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "HANDOFF FAIL: $name is not set"
@@ -86,9 +85,10 @@ set ::timing_view [expr {$write eq "view"}]
 read_sdc $sdc
 
 # OpenSTA times a net whose load is set after its parasitics wrongly until
-# the SPEF is read again; the outputs' arcs were 14 ps late without this.
+# the SPEF is read again. The outputs' arcs were 14 ps late without this.
 read_spef $spef
 
+# Clock summary
 foreach clock [all_clocks] {
   puts [format "view: clock %-9s period %8.1f ps, sources %s" [get_name $clock] \
         [get_property $clock period] [get_full_name [get_property $clock sources]]]

@@ -14,7 +14,7 @@ if {![file exists $::env(SCAN_ODB)]} {
 }
 set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
 
-# Chain tables of hardened partitions, by module
+# Partition chain tables
 set partitions [dict create]
 if {[info exists ::env(SCAN_PARTITIONS)]} {
   foreach path $::env(SCAN_PARTITIONS) {
@@ -29,6 +29,7 @@ if {[info exists ::env(SCAN_PARTITIONS)]} {
   }
 }
 
+# Database and netlist
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 if {[$block getName] ne $::env(SCAN_TOP)} {
@@ -166,6 +167,7 @@ proc trace_chain {k} {
   }
 }
 
+# Trace of every chain
 set lengths    {}
 set inversions {}
 set inverted   {}
@@ -211,7 +213,7 @@ foreach inst [$block getInsts] {
 }
 puts "flops: $flop_count, left out by pattern '$exclude': $left_out"
 
-# Partition flops are counted from their chain tables, by instance
+# Partition flops from chain tables
 set partition_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -252,6 +254,7 @@ puts $table "localparam bit \[CHAINS*16-1:0\]    LENGTHS    = {[join [lmap lengt
 puts $table "localparam bit \[CHAINS-1:0\]       INVERTED   = $chains'b[join [lreverse $inverted] {}];"
 close $table
 
+# Clock and held inputs
 set holds [dict create]
 foreach hold $::env(SCAN_HOLD) {
   lassign [split $hold =] port value
@@ -283,6 +286,7 @@ foreach base [lsort [dict keys $directions]] {
   lappend connections [format "    .%-14s (%s)" $base $signal]
 }
 
+# Design instance
 set instance [open $::env(SCAN_WORK)/scan_dut.svh w]
 puts $instance "  $::env(SCAN_TOP) dut ("
 puts $instance [join $connections ",\n"]
