@@ -116,7 +116,7 @@ Table 1. Review findings
 |      | channel's FIFO, -312 ps at placement.        |          | pointer bits.                            |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I3   | A north strip of 15.66 um cannot carry the   | serious  | The north strip is 28.62 um and the top  | Run T3 (no overflow at global      |
-|      | top's horizontal wiring, since only M7 is    |          | 2.83:1.                                  | routing).                          |
+|      | top's horizontal wiring, since only M7 is    |          | 2.83:1 (2.88:1 at the freeze outline).   | routing).                          |
 |      | free over the partitions. Global routing     |          |                                          |                                    |
 |      | overflowed and did not converge.             |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
@@ -130,7 +130,7 @@ Table 1. Review findings
 |      | insertion with a chain of ten delay buffers  |          | alone, the partitions get a branch of    | the tree stage, 437 delay          |
 |      | ahead of each pin and eleven ahead of the    |          | their own and the gates are hung higher  | buffers). Hierarchy skew is still  |
 |      | register tree, and the top's registers saw   |          | in the tree (specification, section 8,   | open.                              |
-|      | the clock 1,168 ps after the root.           |          | table 7).                                |                                    |
+|      | the clock 1,168 ps after the root.           |          | table 9).                                |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I6   | The global router takes no M7 over the       | serious  | The south row's partition branch runs in | Run T5 (partition pins within 22   |
 |      | partitions. Crossing nets and a south-row    |          | the row channel, so no clock net crosses | ps at global routing). The         |
