@@ -13,6 +13,22 @@ set block        [ord::get_db_block]
 set master       [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set cluster_size 8
 
+# Registers split in halves across the longer side of their box until each
+# part holds at most the cluster size
+proc bisect {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [bisect [lrange $sorted $half end] $size]]
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -84,22 +100,29 @@ foreach gate [$block getInsts] {
   # along y into runs of at most eight. A run spans half the group's width
   # on its leaf net, which may use M2 to M4, and the root net then crosses
   # only half the width on M6, where the trunks of all 16 groups compete.
+  # At the top a FIFO word spreads over 70 um and more of the strip, where
+  # such runs reached registers 60 to 70 um from their leaf (run T6 trial),
+  # so the top asks for clusters by bisection instead.
   set points {}
   foreach sink $sinks {
     lassign [[$sink getInst] getLocation] x y
     lappend points [list $sink $x $y]
   }
-  set by_x    [lsort -integer -index 1 $points]
-  set half    [expr {([llength $by_x] + 1) / 2}]
   set members {}
-  foreach column [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
-    if {![llength $column]} continue
-    set by_y  [lsort -integer -index 2 $column]
-    set count [expr {([llength $by_y] + $cluster_size - 1) / $cluster_size}]
-    for {set k 0} {$k < $count} {incr k} {
-      set from [expr {$k * [llength $by_y] / $count}]
-      set to   [expr {($k + 1) * [llength $by_y] / $count - 1}]
-      lappend members [lrange $by_y $from $to]
+  if {[info exists ::gated_bisect] && $::gated_bisect} {
+    set members [bisect $points $cluster_size]
+  } else {
+    set by_x [lsort -integer -index 1 $points]
+    set half [expr {([llength $by_x] + 1) / 2}]
+    foreach column [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+      if {![llength $column]} continue
+      set by_y  [lsort -integer -index 2 $column]
+      set count [expr {([llength $by_y] + $cluster_size - 1) / $cluster_size}]
+      for {set k 0} {$k < $count} {incr k} {
+        set from [expr {$k * [llength $by_y] / $count}]
+        set to   [expr {($k + 1) * [llength $by_y] / $count - 1}]
+        lappend members [lrange $by_y $from $to]
+      }
     }
   }
   set centers {}

@@ -188,6 +188,8 @@ export ILV_SDC_FILE           = $(SDC_FILE)
 # The partition keeps 15 ps of hold for flat timing inside it; the top's
 # own paths are timed from the same views at sign-off and keep 10.
 export HOLD_SLACK_MARGIN      = 10
+# The global-route stage repairs hold in a run of its own (post_global_route.tcl)
+export ILV_GRT_HOLD_MARGIN    = 10
 export SLEW_MARGIN            = 20
 
 # The legalizer's reach of DETAIL_PLACEMENT_ARGS, which the flow passes
@@ -208,14 +210,14 @@ export MIN_CLK_ROUTING_LAYER  = M6
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 
-# On run T4's placement the router took 6 to 8 minutes a pass after its
-# 4th and left 740 violations at its 10th. On run T5's it took 13, 9 and 6
-# minutes for its first three passes and left 16,855, 5,769 and 4,621
-# violations, most of them M4 and M6 spacing, so it stops after its 6th
-# pass (1,165 and 659 after the 4th and 5th), and the ECO stage's reroute
-# continues for 5 more; what is left stands in the routing and DRC reports. Antenna repair after the route would rerun
-# the router, and is left to the sign-off's antenna check.
-export DETAILED_ROUTE_END_ITERATION = 6
+# On run T5's placement the router's first three passes took 13, 9 and 6
+# minutes and left 16,855, 5,769 and 4,621 violations, and it was stopped
+# after its 7th pass with 391. With the north strip spread (run T6) its
+# passes left 15,911, 5,114, and 16 after the 5th, then 11 after the 7th,
+# all but one in 6 by 4 um above partition 0's pins, so it now runs to its
+# 13th pass. Antenna repair after the route would rerun the router, and is
+# left to the sign-off's antenna check.
+export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ILV_ECO_ROUTE_END_ITERATION = 5
 

@@ -53,15 +53,22 @@ ilv_top-cts:
 	$(ILV_TOP_ORFS) cts
 
 # Global route alone, to judge overflow and timing before detailed
-# routing. Its repair fixes setup only: the stock hold repair after global
-# routing legalizes after every buffer on one thread, and it had reached
-# 100 of 428 endpoints after 20 minutes. The hold margin of this stage
-# therefore lies below any miss, and hold stands as the tree's repair left
-# it (run T3).
+# routing. The stock repair of this stage fixes setup only: its hold repair
+# legalizes after every buffer on one thread, and it had reached 100 of
+# 428 endpoints after 20 minutes (run T3). Its hold margin therefore lies
+# below any miss, and grt_hold.tcl repairs hold afterwards in a session of
+# its own, which rewrites the stage's database and guides. The tree stage
+# is made first, since the margin given here would reach its repair too.
 ILV_TOP_GRT_HOLD_MARGIN = -300
+ILV_TOP_GRT_HOLD        = $(ILV_TOP_LOGS)/5_1_grt_hold.log
 
-ilv_top-grt:
+ilv_top-grt: ilv_top-cts
 	$(ILV_TOP_ORFS) HOLD_SLACK_MARGIN=$(ILV_TOP_GRT_HOLD_MARGIN) grt
+	$(MAKE) --no-print-directory $(ILV_TOP_GRT_HOLD)
+
+$(ILV_TOP_GRT_HOLD): $(ILV_TOP_RESULTS)/5_1_grt.odb flow/ilv_top/grt_hold.tcl
+	$(ILV_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ilv_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold run \
+	  || { rm -f $@; exit 1; }
 
 # Detailed route and filler cells. The ECO stage (eco.tcl) repairs slew,
 # setup and hold on extracted parasitics and reroutes what it changed, into

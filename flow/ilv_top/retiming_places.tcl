@@ -39,6 +39,8 @@ proc pin_buffers {iterm} {
   return $buffers
 }
 
+# The stages stay where they are put here; strip_spread.tcl leaves them
+set ::retimed_cells {}
 set moved 0
 for {set channel 0} {$channel < 8} {incr channel} {
   set partition [$block findInst u_channel_$channel]
@@ -76,6 +78,7 @@ for {set channel 0} {$channel < 8} {incr channel} {
     set x   [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach cell $cells {
       $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $strip_ly
+      lappend ::retimed_cells $cell
       incr moved
     }
   }
