@@ -206,6 +206,10 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export MIN_CLK_ROUTING_LAYER  = M6
 
+# The global router sees M8 as its top layer (pre_global_route.tcl), the
+# detailed router M7 again
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/pre_detail_route.tcl
+
 # Global routing repairs in its own hook, with the hooks' legalizer reach
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
