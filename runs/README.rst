@@ -32,7 +32,7 @@ T5    cefdbc6  ilv_top      routed, GDS        -158.1    -2.56 ns  -165.9    0  
 ====  =======  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).
-The bench figures come from the sign-off command's runs on RTL, gi ven in
+The bench figures come from the sign-off command's runs on RTL, given in
 section 2.
 
 2 Bench and function runs
