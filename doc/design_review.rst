@@ -134,9 +134,9 @@ Table 1. Review findings
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I6   | The global router takes no M7 over the       | serious  | The south row's partition branch runs in | Run T5 (partition pins within 22   |
 |      | partitions. Crossing nets and a south-row    |          | the row channel, so no clock net crosses | ps at global routing). The         |
-|      | tap's feed ran through the column channels   |          | a partition. For the signal crossings    | crossing check is open in          |
-|      | (221 um for a 97 um drop). Neither removing  |          | the cause is not found. They stay in the | signoff/pending.                   |
-|      | the reserved-track blockages, nor the M7     |          | channels.                                |                                    |
+|      | tap's feed ran through the column channels   |          | a partition. The signal crossings' cause | crossings: I16.                    |
+|      | (221 um for a 97 um drop). Neither removing  |          | was found later (I16).                   |                                    |
+|      | the reserved-track blockages, nor the M7     |          |                                          |                                    |
 |      | supply straps, nor the M6 and M7 layer       |          |                                          |                                    |
 |      | adjustments, nor blocking 95% of M2 to M6 in |          |                                          |                                    |
 |      | the column channels changed that route (run  |          |                                          |                                    |
@@ -181,21 +181,48 @@ Table 1. Review findings
 |      | their 0.288 um M6 pins to few V6 arrays, and |          | and a bump checkerboard (specification,  |                                    |
 |      | M8 and M9 carried 10% a rail.                |          | section 9.1).                            |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I14  | The ECO stage's hold repair, on extracted    | serious  | The ECO stage stays out of the final     | Open (eco_hold_repair in           |
-|      | parasitics with the incremental router       |          | chain and writes a database of its own.  | signoff/pending).                  |
-|      | running, routed and legalized after every    |          | Hold at the routed top stands as the     |                                    |
-|      | buffer (13 buffers in 9 minutes for 4,064    |          | tree stage repaired it. The next round   |                                    |
-|      | endpoints). On placement estimates it        |          | must keep the new buffers off routed     |                                    |
-|      | inserted about 2,500 hold buffers in a       |          | wires, or repair hold before detailed    |                                    |
-|      | minute, but legalized among the routed wires |          | routing on global-route parasitics.      |                                    |
+| I14  | The ECO stage's hold repair, on extracted    | serious  | The ECO stage stays out of the final     | Run R1 for hold. The ECO stage     |
+|      | parasitics with the incremental router       |          | chain and writes a database of its own.  | stays open (eco_hold_repair in     |
+|      | running, routed and legalized after every    |          | Hold is now repaired before detailed     | signoff/pending).                  |
+|      | buffer (13 buffers in 9 minutes for 4,064    |          | routing, on global-route parasitics, in  |                                    |
+|      | endpoints). On placement estimates it        |          | a session of its own after the global-   |                                    |
+|      | inserted about 2,500 hold buffers in a       |          | route stage.                             |                                    |
+|      | minute, but legalized among the routed wires |          |                                          |                                    |
 |      | they gave the reroute 590,000 violations in  |          |                                          |                                    |
 |      | its first pass.                              |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I15  | Of the 391 router violations left after the  | serious  | Not fixed in this run. The next          | Open (ilv_top:routing in           |
-|      | 7th pass, 388 lie in 20 by 3 um of the north |          | placement keeps the rows just above each | signoff/pending).                  |
-|      | strip at x 60 to 80 um, above partition 0's  |          | north-row partition's pin group thin,    |                                    |
-|      | north pin group, where FIFO 0, the status    |          | and moves the status block east of FIFO  |                                    |
-|      | block and the pins' nets meet.               |          | 0.                                       |                                    |
+| I15  | Of the 391 router violations left after the  | serious  | Taken at its cause (I18).                | I18.                               |
+|      | 7th pass, 388 lie in 20 by 3 um of the north |          |                                          |                                    |
+|      | strip at x 60 to 80 um, above partition 0's  |          |                                          |                                    |
+|      | north pin group, where FIFO 0, the status    |          |                                          |                                    |
+|      | block and the pins' nets meet.               |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I16  | The global router copies a block's           | serious  | At global routing the top layer is M8,   | Run T6 trials (crossings not on M7 |
+|      | obstruction on the layer just below its top  |          | with an adjustment of 1.0, and M7 is not | 319 to 105 of 375, setup -136.6 to |
+|      | routing layer onto the top layer. With M7 on |          | derated. The detailed router gets M2 to  | +0.65 ps at global routing), run   |
+|      | top, the partition's M6 obstruction took     |          | M7 again.                                | R1. The other 105 stay open        |
+|      | every M7 track over the partitions, which is |          |                                          | (crossing_nets).                   |
+|      | the cause of I6. It also halves M7 over the  |          |                                          |                                    |
+|      | M6 obstruction, since VIA78's M7 pad is      |          |                                          |                                    |
+|      | wider than 0.8 of the M7 pitch.              |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I17  | make ilv_top-grt passed its -300 ps hold     | serious  | ilv_top-grt makes the tree stage first.  | Run T6 trials, run R1 from a clean |
+|      | margin to every stage that it built, so a    |          |                                          | checkout.                          |
+|      | clean checkout built the tree stage without  |          |                                          |                                    |
+|      | hold repair.                                 |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I18  | The cause of I15. Global placement pulled    | serious  | The strip's cells are swept up and east  | Run T6a (11 violations after 7     |
+|      | the north strip's cells to the partitions'   |          | to 55%, 17% in the 3 um next to the      | passes against 391), run R1.       |
+|      | pins, and the FIFO columns landed on the     |          | pins, and the router runs 13 passes.     |                                    |
+|      | west end's logic, 85 to 94% in the rows      |          |                                          |                                    |
+|      | above partition 0's pins against 20 to 40%   |          |                                          |                                    |
+|      | in the strip's upper half.                   |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I19  | The tree builder left registers up to 152 um | moderate | Every register more than 30 um from its  | Run T6b, run R1.                   |
+|      | from their leaf buffer (242 ps of clock slew |          | leaf moves to the nearest leaf under the |                                    |
+|      | at one ingress pin register), and the        |          | same root, and the top's gated branches  |                                    |
+|      | partition's two-column clusters reached 60   |          | are clustered by bisection.              |                                    |
+|      | to 70 um in the spread FIFOs.                |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V1   | Review of the floorplan and clocking         | serious  | The budget (specification, section 8.2,  | Run T5, flat timing of the routed  |
 |      | sections before run T5. The hierarchy-skew   |          | table 10) counts the move at both ends   | top (hierarchy skew) and the sign- |
