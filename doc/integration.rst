@@ -20,11 +20,13 @@ Leedsichthys-ILV specification.
 The views listed in section 9 are built by ``make handoff`` from the routed
 databases of both levels. The figures in these notes come from the databases
 of runs P5 (partition) and T5 (top), except where a table names an older run.
-The partition is signed off at P5. The top is not signed off at T5, since its
-sign-off run misses setup, hold, port skew, slew, routing, DRC and LVS, so
-every figure from T5 will be updated with the next routed top. The T5 outline
-is the outline at RTL freeze, 639.792 x 221.94 um, and the partition's is
-130.68 x 86.40 um.
+The partition is signed off at P5, and its release run R1 gives the same
+figures. The top of release 1.0 (run R1) is not signed off: it misses hold
+by 16.6 ps at FF and the slew limit on 70 pins, and its figures differ from
+T5's in clock insertion, setup and the crossings. These notes have not yet
+been brought to R1's databases, so every figure from T5 stands until they
+are. The outline is the one at RTL freeze, 639.792 x 221.94 um, and the
+partition's is 130.68 x 86.40 um.
 
 2 Clocks
 ========

@@ -29,9 +29,14 @@ T2    88ed89a  ilv_top      detailed place     +6.2      0         +2.1      -  
 T3    e455b75  ilv_top      global route       -194.2    -1.24 ns  -103.7    0         -      142,893
 T4    20ddbb4  ilv_top      routed, GDS        -265.7    -4.16 ns  -199.2    0         810    142,893
 T5    cefdbc6  ilv_top      routed, GDS        -158.1    -2.56 ns  -165.9    0         391    140,139
+T6    8be9311  ilv_top      routed (trial)     -104.2    -         -39.6     0         11     140,139
+R1    fccd14b  ilv_channel  routed, GDS        +44.0     0         +2.8      0         0      10,194
+R1    fccd14b  ilv_top      routed, GDS        +15.9     0         -16.6     0         0      140,139
 ====  =======  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).
+The T6 row gives trial T6a, with its slacks at global routing and its
+router's violations. R1 is the release run from a clean checkout.
 The bench figures come from the sign-off command's runs on RTL, given in
 section 2.
 

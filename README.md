@@ -11,16 +11,16 @@ accumulated bits to 16-ary PPM symbols, delays them in a 128-row convolutional
 channel interleaver held in four delay-line SRAMs, and sends 20 slots a cycle
 (22 Gslot/s) to its serializer.
 
-![ilv_top after detailed routing (run T5): eight partitions in two rows, the north strip with the ingress, FIFOs and AHB-Lite block, the south strip with the egress registers, clock pockets in the row channel, PLL keep-out at the south-east corner](runs/ilv_top_routed.png)
+![ilv_top after detailed routing (run R1): eight partitions in two rows, the north strip with the ingress, FIFOs and AHB-Lite block, the south strip with the egress registers, clock pockets in the row channel, PLL keep-out at the south-east corner](runs/ilv_top_routed.png)
 
-The design is **not signed off**. The partition `ilv_channel` passes the
-sign-off command at its freeze outline (`SIGNOFF PASS`, run P5). The top
-has a routed database and a GDS at its freeze outline, built by its flow
-(run T5), and the sign-off command and the project's checks have been run
-on them. It passes the static IR drop, power, grid, equivalence, the bench
-and its netlist simulation, but misses timing, routing, DRC, LVS, clock
-skew and slew and several of the project's checks, each listed in
-`signoff/pending` with its figure and cause (`runs/t5.rst`).
+The design is **not signed off**. Release 1.0 is commit fccd14b, built
+and judged from a clean checkout in run R1 (`runs/r1.rst`). The partition
+`ilv_channel` passes the sign-off command there (`SIGNOFF PASS`, and again
+with its release bars). The top `ilv_top` routes with no violation and
+passes the sign-off command's routing, DRC, LVS, setup, clock and IR
+checks, but misses hold by 16.6 ps at FF and the slew limit on 70 pins, so
+it is not signed off. Every miss is listed in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
@@ -28,39 +28,41 @@ Each figure names the commit it was made from and its run in `runs/`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput per channel | at least 22.0 Gslot/s | 22.002 Gslot/s (lowest channel) | 06a03e7, P5 sign-off |
-| Testbench on RTL | every run passes | 16 of 16 runs | cefdbc6, T5 sign-off |
+| Throughput per channel | at least 22.0 Gslot/s | 22.002 Gslot/s (lowest channel) | fccd14b, R1 |
+| Testbench on RTL | every run passes | 16 of 16 runs | fccd14b, R1 |
 | Line and branch coverage, top | 90% | 100% and 99.6% | bc335bc, F4 |
 | Line and branch coverage, partition | 90% | 100% and 100% | 95efb30, P4 |
 | Mutants caught, top | | 29 of 30, 19 of 20 in control | bc335bc, F4 |
 | Mutants caught, partition | | 27 of 30, 19 of 20 in control; the survivors are equivalent after reset | 95efb30, P4 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06a03e7, P5 |
-| Partition die area | at most 11,291 um2 | 11,291 um2 (130.68 x 86.40 um) | 06a03e7, P5 |
-| Partition setup slack, SS, routed | at least 0 | +44.0 ps | 06a03e7, P5 |
-| Partition hold slack, FF, routed | at least 0 | +2.8 ps | 06a03e7, P5 |
-| Partition clock skew | at most 80 ps | 58.5 ps; 58.4 ps in each copy in flat timing of the top | 06a03e7, P5; cefdbc6, T5 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with the release bars | fccd14b, R1 |
+| Partition die area | at most 11,291 um2 | 11,291 um2 (130.68 x 86.40 um) | fccd14b, R1 |
+| Partition setup slack, SS, routed | at least 0 | +44.0 ps | fccd14b, R1 |
+| Partition hold slack, FF, routed | at least 0 | +2.8 ps | fccd14b, R1 |
+| Partition clock skew | at most 80 ps | 58.5 ps (P5); 58.4 ps in each copy in flat timing of the top | 06a03e7, P5; fccd14b, R1 |
 | Partition clock slew at TT | at most 60 ps | 26.5 ps | 06a03e7, P5 |
 | Partition IR drop | at most 1.5% | 0.84% | 06a03e7, P5 |
-| Partition DRC, router violations | 0 | 0, 0 | 06a03e7, P5 |
-| Partition utilization, routed | 53% | 53.39% (core 124.20 x 82.08 um) | 06a03e7, P5 |
-| Partition clock layers above the leaf level | M5 and M6 only | 14 entries, 5.1 um on M3 and M4 (open) | 06a03e7, P5 |
-| Partition cells | about 21,000 planned | 7,944 at synthesis | 06a03e7, P5 |
-| Top sign-off | SIGNOFF PASS | not signed off: 22 checks pass; routing, DRC, LVS, slack, clocks, electrical and record are open, each in `signoff/pending` | cefdbc6, T5 |
-| Top die area | at most 142,000 um2 | 141,995 um2 (639.792 x 221.94 um) | cefdbc6, T5 |
-| Top setup slack at SS, routed | at least 0 | -158.1 ps, 61 endpoints (T4: -265.7 ps) (open) | cefdbc6, T5 |
-| Top hold slack at FF, routed | at least 0 | -165.9 ps, 2,210 endpoints, hold not repaired after routing (T4: -199.2 ps) (open) | cefdbc6, T5 |
-| Top static IR drop | at most 1.5% a rail | 1.39% on VDD, 1.48% on VSS (T4: 9.36% and 9.81%) | cefdbc6, T5 |
-| Top clock port skew, clk_core | at most 45.5 ps | 71.0 ps at SS (T4: 285.9 ps) (open) | cefdbc6, T5 |
-| Top clock slew at TT | at most 60 ps | 88.0 ps on 26 pins (T4: 105.5 ps) (open) | cefdbc6, T5 |
-| Top router violations | 0 | 391 after 7 passes, 388 of them above partition 0's pins (T4: 810) (open) | cefdbc6, T5 |
-| Top DRC | no class beyond a stock block's | 7 rules, 103 markers, all above partition 0's pins (T4: 12 rules, 222 markers) (open) | cefdbc6, T5 |
-| Top LVS | clean | 28 shorts, the router's; the pockets' wells now reach a tap (open) | cefdbc6, T5 |
-| Hierarchy skew, flat timing | at most 100 ps | 147.6 ps at SS (T4: 355.4 ps) (open) | cefdbc6, T5 |
-| Top clock layers above the leaf level | M6 and M7 only | 2,165 um off M6 and M7 on 171 nets (T4: 5,389 um) (open) | cefdbc6, T5 |
-| Crossing nets on M7 over the partitions | every crossing | 59 of 375 (open) | cefdbc6, T5 |
-| Free M7 tracks, PLL keep-out, channels, SLVT, padding | zero exceptions | all met | cefdbc6, T5 |
-| Scan shift through every chain | every flop | 17,650 of 17,650 flops | cefdbc6, T5 |
-| Top global-route overflow | 0 | 0 | cefdbc6, T5 |
+| Partition DRC, router violations | 0 | 0, 0 | fccd14b, R1 |
+| Partition utilization, routed | 53% | 53.39% (core 124.20 x 82.08 um) | fccd14b, R1 |
+| Partition clock layers above the leaf level | M5 and M6 only | 14 entries, 5.061 um on M3 and M4 (open) | fccd14b, R1 |
+| Top sign-off | SIGNOFF PASS | not signed off: 23 checks pass, slack and electrical are open | fccd14b, R1 |
+| Top die area | at most 142,000 um2 | 141,995 um2 (639.792 x 221.94 um) | fccd14b, R1 |
+| Top setup slack at SS, routed | at least 0 | +15.9 ps (T5: -158.1 ps) | fccd14b, R1 |
+| Top hold slack at FF, routed | at least 0 | -16.6 ps, 191 endpoints (T5: -165.9 ps, 2,210) (open) | fccd14b, R1 |
+| Top signal slew | at most 320 ps | 70 pins over at SS, worst 452.7 ps (T5: 201, 613 ps) (open) | fccd14b, R1 |
+| Top static IR drop | at most 1.5% a rail | 1.39% on VDD, 1.48% on VSS | fccd14b, R1 |
+| Top clock port skew, clk_core | at most 45.5 ps | 22.8 ps at SS (T5: 71.0 ps) | fccd14b, R1 |
+| Top clock port skew, clk_ahb | at most 125 ps | 112.8 ps at SS (T5: 132.3 ps) | fccd14b, R1 |
+| Top clock slew at TT | at most 60 ps | 44.8 ps (T5: 88.0 ps) | fccd14b, R1 |
+| Top router violations | 0 | 0 (T5: 391) | fccd14b, R1 |
+| Top DRC | no class beyond a stock block's | 0 judged markers, on 295 of 1,472 windows that the deck samples (T5: 103) | fccd14b, R1 |
+| Top LVS | clean | 0 shorts, 0 opens (T5: 28 shorts) | fccd14b, R1 |
+| Hierarchy skew, flat timing | at most 100 ps | 94.6 ps at SS, 69.3 ps at FF (T5: 147.6 ps) | fccd14b, R1 |
+| Flat timing of the hierarchy | setup and hold met | setup met, hold -32.8 ps at FF in func, -48.6 ps at SS in shift (open) | fccd14b, R1 |
+| Top clock layers above the leaf level | M6 and M7 only | 1,938.7 um off M6 and M7 on 158 nets (T5: 2,165 um) (open) | fccd14b, R1 |
+| Crossing nets on M7 over the partitions | every crossing | 236 of 375 (T5: 59) (open) | fccd14b, R1 |
+| Free M7 tracks, PLL keep-out, channels, SLVT, padding | zero exceptions | all met | fccd14b, R1 |
+| Scan shift through every chain | every flop | 17,650 of 17,650 flops | fccd14b, R1 |
+| Top global-route overflow | 0 | 0 | fccd14b, R1 |
 | Latency L | at most 14 cycles | 13 cycles by construction | specification, section 3 |
 
 The partition was planned at about 21,000 cells, but the full RTL at 128 rows
@@ -77,7 +79,29 @@ only a typical Liberty view, which carries a 10% derate.
 The RTL of commit 88ed89a is frozen, with ROWS = 128. An RTL change needs a
 reason from a report, a review or a failing test; none was made since. The
 outlines are locked as goals: the partition's die 130.68 x 86.40 um and the
-top's die 639.792 x 221.94 um, both run (P5, T5).
+top's die 639.792 x 221.94 um, both run (R1).
+
+## Release 1.0
+
+Release 1.0 is commit fccd14b. Run R1 cloned it into an empty folder with an
+empty HOME and `build/` linked to an empty folder, and ran `make signoff`,
+`make handoff` and `signoff run --release` on both levels (`runs/r1.rst`).
+
+- Signed off: the partition `ilv_channel` (`SIGNOFF PASS ilv_channel: 29
+  passed`, with and without the release bars).
+- Not signed off: the top `ilv_top` (23 of the sign-off command's checks pass, slack and electrical are
+  open). Its release run
+  result is in `runs/r1.rst`.
+- Handed over by `make handoff`, 21 views in `build/handoff/`: the top's GDS
+  with the partitions' GDS merged in (the kit's SRAM macros have no GDS),
+  LEF abstracts of both levels, Liberty views of both levels at the slow and
+  the fast corner for the functional and the shift mode, each from its own
+  run, Verilog netlists, SPEF at both corners and SDC by mode, with the
+  serializer pin order. The LEF-pin and serializer-order checks pass, the
+  view-against-flat check fails on hold at the top's outputs.
+- Still open: the top's hold and slew, flat-timing hold, the clock layers of
+  both levels, 139 crossings not on M7, the top's timing views on hold, the
+  ECO stage and the stale serializer pin file, each in `signoff/pending`.
 
 ## What is closed and what is open
 
@@ -85,30 +109,24 @@ Closed: the specification and interface, the reference model and its vectors,
 the full RTL of both levels, the SymbiYosys proofs of the QPP address
 generators and of the interleaver's address logic for every accepted ROWS, the
 testbench with its throughput figure, coverage and mutants at both levels,
-the partition's full sign-off at its freeze outline (`SIGNOFF PASS`, run
-P5), and at the top: the freeze outline, a clock structure of the
-project's own (a south strip tree, a trunk up the middle channel and
-partition branches that cross no partition), the power grid and bumps
-(IR drop 1.39% and 1.48%), a global route with no overflow, a routed
-database and GDS, and a sign-off run with every check. The hand-off views
-are built by `make handoff` (LEF, Liberty per corner and mode, netlists,
-SPEF, SDC and a merged GDS) and the integration notes stand in
-`doc/integration.rst`.
+the partition's full sign-off at its freeze outline, and at the top: the
+freeze outline, the project's own clock structure with port skew and clock
+slew within their bars, the power grid and bumps (IR drop 1.39% and 1.48%),
+setup at every corner, a detailed route, DRC and LVS with no violation, a
+hierarchy skew of 94.6 ps in flat timing, and the hand-off views with the
+integration notes in `doc/integration.rst`.
 
-Open, each with its figure in `signoff/pending`: at the top, routing, DRC
-and LVS (391 router violations above partition 0's pins), setup and hold,
-clock port skew and slew, signal slew, hierarchy skew in flat timing, clock
-layers above the leaf level, the crossing nets, which the global router
-takes through the channels rather than over the partitions on M7 (cause
-not found), and the ECO stage, whose hold buffers among the routed wires
-broke its reroute; in the partition, 5.1 um of clock wire on M3 and M4. The
-top's Liberty view does not match flat timing of the routed top on hold at
-its outputs (up to 44.0 ps at `ing_active`, 530.9 ps at `ahb_rdata`), which
-`make handoff` reports. The scripts that both levels share have not been
-moved into `flow/common`, and no release has been made: the one-run
-`make signoff` and `make handoff` from a clean checkout is still to come. The
-causes and the next run's fixes are in `runs/t5.rst`, section 7, and in
-Leedsichthys-ILV design review, rows I6 to I15.
+Open, each with its figure in `signoff/pending`: at the top, hold (-16.6 ps
+at FF on 191 endpoints of the status block) and slew on 70 pins at SS, flat
+timing's hold (-32.8 ps at FF in func, -48.6 ps at SS in shift), the clock
+layers above the leaf level at both levels, 139 of 375 crossing nets not on
+M7 over their partition, the top's Liberty views on hold at its outputs,
+the ECO stage, which does not work on the routed top, and the serializer pin
+file, which its generator no longer writes. `doc/integration.rst` still
+gives the figures of runs P5 and T5, not R1's. The scripts that both levels
+share have not been moved into `flow/common`. The causes are in
+`runs/r1.rst`, `runs/t6.rst` and Leedsichthys-ILV design review, rows I14 to
+I19.
 
 ## Tools
 
