@@ -64,7 +64,11 @@ their own ahead of its release run, which then read them from
 ``runs/signoff.csv``. That file is the only one that the run changed in its
 checkout, and it is committed after the run. The hand-off and the release
 runs ran beside the project checks of ``make signoff``, from the same
-databases.
+databases. The run's script then started its own ``make handoff`` after
+``make signoff`` and was stopped, since the hand-off had already run, but
+that second start had already removed most of the views that the first
+had built (its log ends in ``Terminated``). ``make handoff`` was therefore
+run once more on the same databases after the run (see section 4).
 
 3 Top figures
 =============
@@ -160,4 +164,5 @@ insertion at SS reads 597.4 to 659.4 ps at the top's registers and 602.0 to
   branches' root nets) and below M5 and M6 in the partition (5.061 um).
 - 139 crossing nets not on M7 over their partner.
 - The top's Liberty views against flat timing on hold at its outputs.
-- ``doc/integration.rst`` gives the figures of runs P5 and T5, not R1's.
+- ``doc/integration.rst`` gives R1's figures but for the power table (runs
+  P4 and T4) and the clock pins' capacitances (run T5).
