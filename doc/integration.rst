@@ -81,8 +81,8 @@ copy the skew is 58.4 ps, inside the specification's 80 ps.
 
 The block was timed with a ``BUFx4_ASAP7_75t_L`` driving each clock pin
 from an ideal source, so the chip's tree must deliver at least that drive at
-the pin. The pin capacitances in the timing views of run T5 are 1.66 fF
-(``clk_core``) and 10.8 fF (``clk_ahb``) at the slow corner. The block's
+the pin. The pin capacitances in the timing views of run R1 are 1.66 fF
+(``clk_core``) and 11.2 fF (``clk_ahb``) at the slow corner. The block's
 constraints hold a setup uncertainty of 27.3 ps (3% of the period) and a
 hold uncertainty of 10 ps on ``clk_core``, and 75 ps and 10 ps on
 ``clk_ahb``. Jitter and skew
@@ -408,26 +408,24 @@ strap at eight points 2 um apart over the pad (1,832 points for VDD and
 -----------
 
 Table 6 gives the power at the slow corner (0.63 V) on the workload
-activity that the sign-off runs of P4 and T4 recorded, from
-``make handoff-power``. The target could not be run on R1, because R1's
-hand-off folder no longer holds the slow SPEF and timing views that it reads,
-so the table stays at P4 and T4. At the typical corner the sign-off runs of
-R1 give 74.33 mW for each partition and 605.2 mW for the block. The SRAM
-macros have a typical view only, so their power is an estimate: it is the
-view's own figure plus the specification's count of 5 mW per 256x64 macro
-and 3 mW per 128x64 macro, which the sign-off command adds in the same way.
+activity that the sign-off runs of R1 recorded, from ``make handoff-power``
+on R1's hand-off views. At the typical corner the sign-off runs of R1 give
+74.33 mW for each partition and 605.2 mW for the block. The SRAM macros
+have a typical view only, so their power is an estimate: it is the view's
+own figure plus the specification's count of 5 mW per 256x64 macro and 3 mW
+per 128x64 macro, which the sign-off command adds in the same way.
 
-Table 6. Power at the slow corner, runs P4 and T4 (estimate)
+Table 6. Power at the slow corner, run R1 (estimate)
 
 ==========================================  ==========
 Item                                        Power
 ==========================================  ==========
-top logic and clock tree, run T4            10.7 mW
-partition logic and clock tree, run P4      4.5 mW
+top logic and clock tree                    8.7 mW
+partition logic and clock tree              4.6 mW
 SRAM macros of a partition, typical view    36.6 mW
 SRAM macros of a partition, counted         32.0 mW
-block, eight partitions                     595.8 mW
-current at 0.63 V                           946 mA
+block, eight partitions                     594.4 mW
+current at 0.63 V                           943 mA
 ==========================================  ==========
 
 6.3 IR drop

@@ -68,7 +68,10 @@ databases. The run's script then started its own ``make handoff`` after
 ``make signoff`` and was stopped, since the hand-off had already run, but
 that second start had already removed most of the views that the first
 had built (its log ends in ``Terminated``). ``make handoff`` was therefore
-run once more on the same databases after the run (see section 4).
+run once more on the same databases after the run, with the same verdicts
+and figures (its check output equals the first's line for line), and
+``make handoff-power`` then gave the slow-corner power: 41.209 mW for a
+partition with its SRAMs' typical view, 8.685 mW for the top's own logic.
 
 3 Top figures
 =============
@@ -164,5 +167,3 @@ insertion at SS reads 597.4 to 659.4 ps at the top's registers and 602.0 to
   branches' root nets) and below M5 and M6 in the partition (5.061 um).
 - 139 crossing nets not on M7 over their partner.
 - The top's Liberty views against flat timing on hold at its outputs.
-- ``doc/integration.rst`` gives R1's figures but for the power table (runs
-  P4 and T4) and the clock pins' capacitances (run T5).

@@ -122,9 +122,7 @@ timing's hold (-32.8 ps at FF in func, -48.6 ps at SS in shift), the clock
 layers above the leaf level at both levels, 139 of 375 crossing nets not on
 M7 over their partition, the top's Liberty views on hold at its outputs,
 the ECO stage, which does not work on the routed top, and the serializer pin
-file, which its generator no longer writes. `doc/integration.rst` gives
-R1's figures but for its power table (runs P4 and T4) and the clock pins'
-capacitances (run T5). The scripts that both levels
+file, which its generator no longer writes. The scripts that both levels
 share have not been moved into `flow/common`. The causes are in
 `runs/r1.rst`, `runs/t6.rst` and Leedsichthys-ILV design review, rows I14 to
 I19.
