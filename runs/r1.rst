@@ -21,8 +21,8 @@ sinks re-hung and M7 over the partitions at global routing.
 The partition came out as in run P5 and passes the sign-off command again.
 The top is not signed off, but it now routes clean and passes the sign-off
 command's routing, DRC, LVS, setup, clocks and IR checks. It misses hold by
-16.6 ps at FF on 191 endpoints and signal slew on 70 pins at SS (table 2). Both pending rows stand with
-their figures.
+16.6 ps at FF on 191 endpoints and signal slew on 70 pins at SS (table 2),
+and both stay in ``signoff/pending`` with these figures.
 
 2 Run
 =====
@@ -54,7 +54,13 @@ project checks of ``make signoff``             ``check-routed-channel`` and ``ch
 ``signoff run ... --record``, top              as the plain run, with ``record`` failed on its
                                                pending row; 17 figures written to
                                                ``runs/signoff.csv``
-``signoff run ... --release``, top             see section 2
+``signoff run ... --release``, top             ``SIGNOFF FAIL ilv_top (not signed off): 23
+                                               passed; failed: routing, drc, lvs, slack,
+                                               clocks, electrical, record``; slack and
+                                               electrical fail as open items do under the
+                                               release bars, the other five only on their
+                                               stale pending rows (record: 19 of 20 items,
+                                               every figure within 2% of the record)
 =============================================  ======================================================
 
 The sign-off command refuses ``--release`` together with ``--record``

@@ -89,9 +89,12 @@ empty HOME and `build/` linked to an empty folder, and ran `make signoff`,
 
 - Signed off: the partition `ilv_channel` (`SIGNOFF PASS ilv_channel: 29
   passed`, with and without the release bars).
-- Not signed off: the top `ilv_top` (23 of the sign-off command's checks pass, slack and electrical are
-  open). Its release run
-  result is in `runs/r1.rst`.
+- Not signed off: the top `ilv_top` (23 of the sign-off command's checks
+  pass, slack and electrical are open). Its release run ends `SIGNOFF FAIL
+  ilv_top (not signed off): 23 passed`, with slack and electrical failing
+  as open items do under the release bars, and routing, DRC, LVS, clocks
+  and record failing only on pending rows of commit fccd14b that no longer
+  fail (removed since).
 - Handed over by `make handoff`, 21 views in `build/handoff/`: the top's GDS
   with the partitions' GDS merged in (the kit's SRAM macros have no GDS),
   LEF abstracts of both levels, Liberty views of both levels at the slow and
