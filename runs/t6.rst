@@ -164,5 +164,5 @@ partition. Neither is fixed.
 - Hold of up to -18 ps on the ingress pin registers after the hold session.
 - The 105 crossings not on M7, and a guide mode for the crossing check so
   that it can judge a global-routed database.
-- ``strip_spread.tcl`` writes its two sweeps with the same loop, and
-  ``grt_hold.tcl`` repeats the global-route hook's repair sequence.
+- ``grt_hold.tcl`` repeats the global-route hook's repair and
+  legalization sequence, the flow's stock three-command idiom.

@@ -32,7 +32,8 @@ proc leaf_root {net} {
   }
 }
 
-proc distance {a b} {
+# Named apart from clock_balance.tcl's distance, which takes places in um
+proc leaf_distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
@@ -61,10 +62,10 @@ dict for {root buffers} $leaves {
     foreach iterm [$net getITerms] {
       set register [$iterm getInst]
       if {![[$register getMaster] isSequential]} continue
-      if {[distance $register $buffer] <= $reach} continue
+      if {[leaf_distance $register $buffer] <= $reach} continue
       set nearest $buffer
       foreach other $buffers {
-        if {[distance $register $other] < [distance $register $nearest]} {
+        if {[leaf_distance $register $other] < [leaf_distance $register $nearest]} {
           set nearest $other
         }
       }

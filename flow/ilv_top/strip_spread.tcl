@@ -40,6 +40,14 @@ proc strip_sweep {places areas start density} {
   return [list $fill $swept]
 }
 
+# Each member's area over the width of its group, in the sweep's units
+proc strip_areas {members width} {
+  return [lmap member $members {
+    set master [[lindex $member 0] getMaster]
+    expr {double([$master getWidth]) * [$master getHeight] / $width}
+  }]
+}
+
 set pinned {}
 if {[info exists ::retimed_cells]} {
   foreach cell $::retimed_cells {
@@ -69,11 +77,8 @@ foreach inst $cells {
 }
 dict for {slab members} $slabs {
   set members [lsort -integer -index 1 $members]
-  set areas [lmap member $members {
-    set master [[lindex $member 0] getMaster]
-    expr {double([$master getWidth]) * [$master getHeight] / $slab_width}
-  }]
-  set places [lmap member $members {lindex $member 1}]
+  set areas   [strip_areas $members $slab_width]
+  set places  [lmap member $members {lindex $member 1}]
   set density $::strip_density
   lassign [strip_sweep $places $areas $strip_ly $density] fill swept
   while {$fill > $strip_uy && $density < 0.95} {
@@ -100,11 +105,8 @@ foreach inst $cells {
 }
 dict for {band members} $bands {
   set members [lsort -integer -index 1 $members]
-  set areas [lmap member $members {
-    set master [[lindex $member 0] getMaster]
-    expr {double([$master getWidth]) * [$master getHeight] / $band_height}
-  }]
-  set places [lmap member $members {lindex $member 1}]
+  set areas   [strip_areas $members $band_height]
+  set places  [lmap member $members {lindex $member 1}]
   lassign [strip_sweep $places $areas $core_lx $::strip_density] fill swept
   foreach member $members x $swept {
     set inst [lindex $member 0]
