@@ -42,27 +42,8 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# The clock gate above a register clock pin, through the tree's buffers,
-# or "" for a register on the free tree
-proc clock_gate_above {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match ICG* $name]} {
-      return [$inst getName]
-    }
-    if {![string match BUF* $name]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
+# The clock gate above a register clock pin, or ""
+source [file join [file dirname [info script]] clock_gate_above.tcl]
 
 # The buffer that drives a register clock pin, or ""
 proc leaf_buffer {pin} {
@@ -103,7 +84,7 @@ foreach inst [$block getInsts] {
 }
 foreach pin [all_registers -clock clk_core -clock_pins] {
   if {[[[$pin instance] cell] name] eq "ilv_channel"} continue
-  set group [clock_gate_above $pin]
+  set group [clock_gate_above [[sta::sta_to_db_pin $pin] getNet]]
   if {$group ne ""} {
     dict set entries $group [[$block findInst $group] findITerm CLK]
   } else {

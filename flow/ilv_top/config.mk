@@ -223,7 +223,32 @@ export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_global_route.tcl
 # left to the sign-off's antenna check.
 export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export ILV_ECO_ROUTE_END_ITERATION = 5
+
+# --------------------------------------------------------------------------
+# ECO stage (eco.tcl)
+# --------------------------------------------------------------------------
+
+# The repair on the routed top: slew kept a tenth under the libraries'
+# limit of 320 ps, since new wires come after the repair is judged; hold
+# repaired to 3 ps at every corner while setup keeps 30 ps, as the stage
+# times extracted wires at the sign-off's corners and only the new wires
+# are unknown; at most two rounds of repair and reroute, each routed to
+# the route stage's last pass at most.
+export ILV_ECO_SLEW_LIMIT     = 320
+export ILV_ECO_SLEW_MARGIN    = 10
+export ILV_ECO_HOLD_MARGIN    = 3
+export ILV_ECO_SETUP_GUARD    = 30
+export ILV_ECO_ROUNDS         = 2
+# A clock gate with this many hold endpoints below the margin has its
+# branch judged again (eco.tcl)
+export ILV_ECO_BRANCH_ENDPOINTS = 8
+export ILV_ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
+
+# The stage loads the typical corner too, since the sign-off judges hold
+# there as well
+ILV_CHANNEL_TYPICAL_LIB       = $(ILV_CHANNEL_VIEWS)/ilv_channel_typical.lib
+export ILV_ECO_CORNERS        = slow typical fast
+export ILV_ECO_TYPICAL_LIBS   = $(TC_NLDM_LIB_FILES) $(ILV_CHANNEL_TYPICAL_LIB)
 
 # The clock pockets' blockages go before filler, which joins each pocket
 # buffer's well to the end caps' taps

@@ -70,25 +70,35 @@ $(ILV_TOP_GRT_HOLD): $(ILV_TOP_RESULTS)/5_1_grt.odb flow/ilv_top/grt_hold.tcl
 	$(ILV_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ilv_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold run \
 	  || { rm -f $@; exit 1; }
 
-# Detailed route and filler cells. The ECO stage (eco.tcl) repairs slew,
-# setup and hold on extracted parasitics and reroutes what it changed, into
-# a database of its own. In run T5 its 2,500 hold buffers, legalized among
-# routed wires, gave the reroute 590,000 violations in its first pass, so
-# the final stages still read the routed database.
+# Detailed route and filler cells, then the ECO stage (eco.tcl), which
+# repairs the last slew and hold misses on extracted parasitics with the
+# typical corner loaded as well and reroutes what it changed, into a
+# database of its own. This platform's fill stage only copies the routed
+# database, so the ECO's database takes its place, and the final report,
+# the GDS and the sign-off read it.
 ILV_TOP_ROUTED          = $(ILV_TOP_RESULTS)/5_route.odb
 ILV_TOP_ECO             = $(ILV_TOP_RESULTS)/5_4_eco.odb
+ILV_TOP_FILL            = $(ILV_TOP_RESULTS)/6_1_fill.odb
 
 ilv_top-route: ilv_top-grt
 	$(ILV_TOP_ORFS) $(CURDIR)/$(ILV_TOP_ROUTED) $(CURDIR)/$(ILV_TOP_RESULTS)/5_route.sdc
 
-$(ILV_TOP_ECO): $(ILV_TOP_ROUTED) flow/ilv_top/eco.tcl
-	$(ILV_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ilv_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+$(ILV_TOP_ECO): $(ILV_TOP_ROUTED) flow/ilv_top/eco.tcl flow/ilv_top/eco_extract.tcl
+	$(ILV_TOP_ORFS) CORNERS='$$(ILV_ECO_CORNERS)' TYPICAL_LIB_FILES='$$(ILV_ECO_TYPICAL_LIBS)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/ilv_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
+	  || { rm -f $@; exit 1; }
 
 ilv_top-eco: ilv_top-route
 	$(MAKE) --no-print-directory $(ILV_TOP_ECO)
 
-# Metal fill, extraction and the final report with the grid's IR drop
-ilv_top-final: ilv_top-route
+$(ILV_TOP_FILL): $(ILV_TOP_ECO)
+	cp $(ILV_TOP_ECO) $@
+	cp $(ILV_TOP_RESULTS)/5_4_eco.sdc $(ILV_TOP_RESULTS)/6_1_fill.sdc
+
+# Metal fill (the ECO's database), extraction and the final report with the
+# grid's IR drop
+ilv_top-final: ilv_top-eco
+	$(MAKE) --no-print-directory $(ILV_TOP_FILL)
 	$(ILV_TOP_ORFS) $(CURDIR)/$(ILV_TOP_LOGS)/6_report.log $(CURDIR)/$(ILV_TOP_RESULTS)/6_final.sdc
 
 ilv_top-gds: ilv_top-final
