@@ -51,12 +51,23 @@ ilv_channel-final:
 ilv_channel-gds:
 	$(ILV_CHANNEL_ORFS) gds
 
-# Abstract LEF and the timing views, one session a corner (abstract.tcl)
+# Abstract LEF and the timing views, one session a corner (abstract.tcl).
+# They are written again only when the routed partition or the scripts that
+# write them change: the top's flow reads the views, and views written anew
+# with the same content made a second make signoff build the whole top
+# again.
+ILV_CHANNEL_VIEWS_DONE  = $(ILV_CHANNEL_ABSTRACT)/views.done
+
 ilv_channel-abstract: ilv_channel-gds
+	$(MAKE) --no-print-directory $(ILV_CHANNEL_VIEWS_DONE)
+
+$(ILV_CHANNEL_VIEWS_DONE): $(ILV_CHANNEL_RESULTS)/6_final.odb $(ILV_CHANNEL_RESULTS)/6_final.spef \
+                          flow/ilv_channel/abstract.tcl flow/ilv_channel/func.sdc flow/ilv_channel/boundary.sdc
 	for corner in slow fast typical; do \
 	  $(ILV_CHANNEL_ORFS) CORNERS=$$corner ILV_ABSTRACT_DIR=$(CURDIR)/$(ILV_CHANNEL_ABSTRACT) \
 	    RUN_SCRIPT=$(CURDIR)/flow/ilv_channel/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
+	touch $@
 
 # Early views from the placed database, so the top can be synthesized and
 # checked before the partition is routed

@@ -578,6 +578,29 @@ proc unroute {state} {
       dict set moved $name 1
     }
   }
+  # Cells within two microns of a new or moved cell in its row: a new
+  # neighbour can take the access point of a pin whose wire stays, and the
+  # router then stopped (DRT-1231) a quarter of an hour into its first
+  # pass, on a FIFO register beside the scan enable's new buffer. Their
+  # nets are routed again too.
+  set reach [expr {round(2.0 * [$::block getDbUnitsPerMicron])}]
+  set boxes {}
+  dict for {name flag} $moved {
+    set box [[$::block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+  }
+  set near {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $moved [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        dict set near [$inst getName] 1
+        break
+      }
+    }
+  }
   set count 0
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -586,7 +609,8 @@ proc unroute {state} {
                        [lsearch -exact $::reroute_nets [string map {\\ {}} $name]] >= 0}]
     if {!$touched} {
       foreach iterm [$net getITerms] {
-        if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set owner [[$iterm getInst] getName]
+        if {[dict exists $moved $owner] || [dict exists $near $owner]} {
           set touched 1
           break
         }
@@ -599,7 +623,8 @@ proc unroute {state} {
     }
     incr count
   }
-  note "round $::round: [dict size $moved] cells new or moved, $count nets to route"
+  note "round $::round: [dict size $moved] cells new or moved, [dict size $near] beside them,\
+        $count nets to route"
 }
 
 proc reroute {} {
@@ -615,8 +640,27 @@ proc reroute {} {
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::round.rpt
   source $::env(PRE_DETAIL_ROUTE_TCL)
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$::round.rpt -verbose 1 \
-    -droute_end_iter $::env(ILV_ECO_ROUTE_END_ITERATION)
+  # A pin that the router still finds without an access point (DRT-1231)
+  # loses its net's wire, and the router runs again
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$::round.rpt -verbose 1 \
+                   -droute_end_iter $::env(ILV_ECO_ROUTE_END_ITERATION)} message]} break
+    set pin ""
+    set log [open [file join $::env(LOG_DIR) 5_4_eco.log]]
+    foreach line [split [read $log] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $log
+    if {![string match *DRT-1231* $message] || $pin eq "" || $attempt >= 3} {
+      error "eco: detailed route failed: $message"
+    }
+    set iterm [sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]]
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    note "round $::round: $pin had no access point, its net routed again"
+  }
   if {![design_is_routed]} {
     error "eco: design has unrouted nets"
   }
