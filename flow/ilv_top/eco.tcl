@@ -636,7 +636,9 @@ proc reroute {} {
   set_routing_layers -clock M6-M7
   set_global_routing_layer_adjustment M8 1.0
   set_global_routing_layer_adjustment M7 0
-  pin_access
+  # The detailed router finds its own pin access, as in the route stage;
+  # with pin_access run here first it stopped on a scan enable pin of an
+  # untouched FIFO register (DRT-1231)
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::round.rpt
   source $::env(PRE_DETAIL_ROUTE_TCL)
