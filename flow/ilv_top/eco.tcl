@@ -18,14 +18,24 @@
 # touched nets with the rest of the routing kept. A second round repairs
 # what the first round's new wires leave.
 set eco_script [file normalize [info script]]
+# flow.mk runs one session a round (ILV_ECO_ROUND 1, 2 and so on), each
+# on the database that the last round's router wrote, and a last session
+# (finish) where the misses were not all repaired
+set round $::env(ILV_ECO_ROUND)
+if {$round eq "finish"} {
+  set last  [expr {$::env(ILV_ECO_ROUNDS)}]
+} else {
+  set last  [expr {$round - 1}]
+}
+set input [expr {$last == 0 ? "5_route.odb" : "5_4_eco_route_$last.odb"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $input 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(PRE_DETAIL_PLACE_TCL)
 
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/5_4_eco.rpt [expr {$last == 0 ? "w" : "a"}]]
 
 proc note {text} {
   puts "eco: $text"
@@ -641,20 +651,30 @@ proc reroute {} {
   # untouched FIFO register (DRT-1231)
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::round.rpt
-  source $::env(PRE_DETAIL_ROUTE_TCL)
-  # A pin that the router still finds without an access point (DRT-1231)
-  # loses its net's wire, and the router runs again
+  # The detailed router runs in a session of its own (eco_route.tcl) on a
+  # copy of this database, and writes the round's routed database. A pin
+  # that it finds without an access point (DRT-1231) loses its net's wire
+  # here, and the router runs again on the copy written anew. Run in this
+  # session, a router that stopped so had already changed the wires, and
+  # its second run kept 1,220 violations through all its passes.
+  set pre    [file join $::env(RESULTS_DIR) 5_4_eco_pre_$::round.odb]
+  set routed [file join $::env(RESULTS_DIR) 5_4_eco_route_$::round.odb]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_$::round.rpt -verbose 1 \
-                   -droute_end_iter $::env(ILV_ECO_ROUTE_END_ITERATION)} message]} break
+    write_db $pre
+    set log [file join $::env(LOG_DIR) 5_4_eco_route_${::round}_$attempt.log]
+    set ::env(ILV_ROUTE_IN)  $pre
+    set ::env(ILV_ROUTE_OUT) $routed
+    set ::env(ILV_ROUTE_DRC) [file join $::env(REPORTS_DIR) 5_4_eco_drc_$::round.rpt]
+    if {![catch {exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) \
+                   [file join [file dirname $::eco_script] eco_route.tcl] > $log 2>@1}]} break
     set pin ""
-    set log [open [file join $::env(LOG_DIR) 5_4_eco.log]]
-    foreach line [split [read $log] "\n"] {
+    set channel [open $log]
+    foreach line [split [read $channel] "\n"] {
       regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
     }
-    close $log
-    if {![string match *DRT-1231* $message] || $pin eq "" || $attempt >= 3} {
-      error "eco: detailed route failed: $message"
+    close $channel
+    if {$pin eq "" || $attempt >= 3} {
+      error "eco: detailed route failed, see $log"
     }
     set iterm [sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin]]]
     set wire [[$iterm getNet] getWire]
@@ -663,11 +683,18 @@ proc reroute {} {
     }
     note "round $::round: $pin had no access point, its net routed again"
   }
-  if {![design_is_routed]} {
-    error "eco: design has unrouted nets"
+  file delete $pre
+  set channel [open [file join $::env(LOG_DIR) 5_4_eco_route_${::round}_$attempt.log]]
+  set text [read $channel]
+  close $channel
+  set violations ""
+  foreach line [split $text "\n"] {
+    regexp {Number of violations = ([0-9]+)} $line -> violations
+    if {[regexp {^eco_route: (.*)$} $line -> message]} {
+      note "round $::round: $message"
+    }
   }
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$::round.log]
-  note "round $::round: $antennas nets over the antenna ratio after the reroute"
+  note "round $::round: the router's last pass left $violations violations"
 }
 
 # --------------------------------------------------------------------------
@@ -677,10 +704,9 @@ proc reroute {} {
 unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
 remove_fillers
 
-set round 0
-extract $round
-counts "routed"
-for {set round 1} {$round <= $::env(ILV_ECO_ROUNDS)} {incr round} {
+extract $last
+set misses [counts [expr {$last == 0 ? "routed" : "round $last"}]]
+if {$misses > 0 && $round ne "finish"} {
   set state [snapshot]
   set reroute_nets {}
   repair_slew
@@ -689,14 +715,19 @@ for {set round 1} {$round <= $::env(ILV_ECO_ROUNDS)} {incr round} {
   legalize $state
   unroute $state
   reroute
-  extract $round
-  if {[counts "round $round"] == 0} break
+  close $report
+  exit
 }
 
 # --------------------------------------------------------------------------
 # Filler and the repaired database
 # --------------------------------------------------------------------------
 
+# With no miss left, or after the last round, the round's database takes
+# its filler and supplies and becomes the stage's
+if {$misses > 0} {
+  note "after round $last: $misses misses left"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

@@ -83,10 +83,20 @@ ILV_TOP_FILL            = $(ILV_TOP_RESULTS)/6_1_fill.odb
 ilv_top-route: ilv_top-grt
 	$(ILV_TOP_ORFS) $(CURDIR)/$(ILV_TOP_ROUTED) $(CURDIR)/$(ILV_TOP_RESULTS)/5_route.sdc
 
-$(ILV_TOP_ECO): $(ILV_TOP_ROUTED) flow/ilv_top/eco.tcl flow/ilv_top/eco_extract.tcl
-	$(ILV_TOP_ORFS) CORNERS='$$(ILV_ECO_CORNERS)' TYPICAL_LIB_FILES='$$(ILV_ECO_TYPICAL_LIBS)' \
-	  RUN_SCRIPT=$(CURDIR)/flow/ilv_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run \
-	  || { rm -f $@; exit 1; }
+# One OpenROAD session a round, each on the last round's routed database,
+# until a round finds no miss and writes the stage's database, and a last
+# session after the last round where misses are left
+ILV_TOP_ECO_ROUNDS      = $(shell sed -n 's/^export ILV_ECO_ROUNDS *= *//p' $(ILV_TOP_CONFIG))
+
+$(ILV_TOP_ECO): $(ILV_TOP_ROUTED) flow/ilv_top/eco.tcl flow/ilv_top/eco_extract.tcl flow/ilv_top/eco_route.tcl
+	rm -f $@ $(ILV_TOP_RESULTS)/5_4_eco_route_*.odb
+	for round in $$(seq 1 $(ILV_TOP_ECO_ROUNDS)) finish; do \
+	  $(ILV_TOP_ORFS) CORNERS='$$(ILV_ECO_CORNERS)' TYPICAL_LIB_FILES='$$(ILV_ECO_TYPICAL_LIBS)' \
+	    ILV_ECO_ROUND=$$round RUN_SCRIPT=$(CURDIR)/flow/ilv_top/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$round run || { rm -f $@; exit 1; }; \
+	  test -f $@ && break; \
+	done; \
+	test -f $@
 
 ilv_top-eco: ilv_top-route
 	$(MAKE) --no-print-directory $(ILV_TOP_ECO)
