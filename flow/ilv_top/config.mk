@@ -232,13 +232,15 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # limit of 320 ps, since new wires come after the repair is judged; hold
 # repaired to 3 ps at every corner while setup keeps 30 ps, as the stage
 # times extracted wires at the sign-off's corners and only the new wires
-# are unknown; at most two rounds of repair and reroute, each routed to
-# the route stage's last pass at most.
+# are unknown; one round of repair and reroute, routed to the route
+# stage's last pass at most. In run R2 a second round rerouted the north
+# tree's root net and the clock leaves beside its new cells, and took hold
+# from -12.0 ps on 14 endpoints to -28.3 ps on 126, and setup to -21.1 ps.
 export ILV_ECO_SLEW_LIMIT     = 320
 export ILV_ECO_SLEW_MARGIN    = 10
 export ILV_ECO_HOLD_MARGIN    = 3
 export ILV_ECO_SETUP_GUARD    = 30
-export ILV_ECO_ROUNDS         = 2
+export ILV_ECO_ROUNDS         = 1
 # A clock gate with this many hold endpoints below the margin has its
 # branch judged again (eco.tcl)
 export ILV_ECO_BRANCH_ENDPOINTS = 8
