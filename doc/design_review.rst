@@ -11,7 +11,7 @@ Leedsichthys-ILV design review
 
 The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Rows R1 to R7 are the faults found in the plan before design work.
-Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I15
+Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I22
 are faults found in the implementation runs. Rows V1 to V10 come from two
 independent readings of the changed floorplan, clocking and power sections
 of the specification before run T5, each made apart from their writing and
@@ -181,14 +181,14 @@ Table 1. Review findings
 |      | their 0.288 um M6 pins to few V6 arrays, and |          | and a bump checkerboard (specification,  |                                    |
 |      | M8 and M9 carried 10% a rail.                |          | section 9.1).                            |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I14  | The ECO stage's hold repair, on extracted    | serious  | The ECO stage stays out of the final     | Run R1 for hold. The ECO stage     |
-|      | parasitics with the incremental router       |          | chain and writes a database of its own.  | stays open (eco_hold_repair in     |
-|      | running, routed and legalized after every    |          | Hold is now repaired before detailed     | signoff/pending).                  |
-|      | buffer (13 buffers in 9 minutes for 4,064    |          | routing, on global-route parasitics, in  |                                    |
-|      | endpoints). On placement estimates it        |          | a session of its own after the global-   |                                    |
-|      | inserted about 2,500 hold buffers in a       |          | route stage.                             |                                    |
-|      | minute, but legalized among the routed wires |          |                                          |                                    |
-|      | they gave the reroute 590,000 violations in  |          |                                          |                                    |
+| I14  | The ECO stage's hold repair, on extracted    | serious  | Hold is repaired before detailed         | Run R1 for hold before the ECO     |
+|      | parasitics with the incremental router       |          | routing, on global-route parasitics, in  | stage, run R2 for the stage.       |
+|      | running, routed and legalized after every    |          | a session of its own after the global-   |                                    |
+|      | buffer (13 buffers in 9 minutes for 4,064    |          | route stage. The ECO stage, now in the   |                                    |
+|      | endpoints). On placement estimates it        |          | chain, repairs the rest with its own     |                                    |
+|      | inserted about 2,500 hold buffers in a       |          | edits on extracted wires (delay cells,   |                                    |
+|      | minute, but legalized among the routed wires |          | branch delay, sizes) and routes only     |                                    |
+|      | they gave the reroute 590,000 violations in  |          | what they touch (I20, I21).              |                                    |
 |      | its first pass.                              |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I15  | Of the 391 router violations left after the  | serious  | Taken at its cause (I18).                | I18.                               |
@@ -223,6 +223,32 @@ Table 1. Review findings
 |      | at one ingress pin register), and the        |          | same root, and the top's gated branches  |                                    |
 |      | partition's two-column clusters reached 60   |          | are clustered by bisection.              |                                    |
 |      | to 70 um in the spread FIFOs.                |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I20  | The cause of I14's 590,000 violations. The   | serious  | Each extraction of the ECO stage runs in | Trials x1 to x3 on run R1's routed |
+|      | extractor, run in the ECO stage's own        |          | an OpenROAD session of its own on a copy | top, run R2.                       |
+|      | session, left the routed wires in a state    |          | of the database (eco_extract.tcl), and   |                                    |
+|      | that the detailed router read as 206,450     |          | the SPEF is read back.                   |                                    |
+|      | violations a fifth of the way into its first |          |                                          |                                    |
+|      | pass; the same database routed without the   |          |                                          |                                    |
+|      | extraction gave 19, and with the global      |          |                                          |                                    |
+|      | router or the legalizer run first it gave 19 |          |                                          |                                    |
+|      | too.                                         |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I21  | The tree stage delays each clock gate's      | serious  | The ECO stage takes delay buffers out    | Run R2 (two of the branch's six    |
+|      | branch until its registers' mean meets the   |          | ahead of a gate with 8 or more hold      | delay buffers out).                |
+|      | latest free leaf at the slow corner, on      |          | endpoints below its margin, one at a     |                                    |
+|      | placement estimates. On the routed wires the |          | time, while each step takes a twentieth  |                                    |
+|      | status block's snapshot branch came 79 ps    |          | off the design's hold deficit and setup  |                                    |
+|      | after the counters that launch into it at    |          | holds.                                   |                                    |
+|      | FF, and its 256 registers took most of run   |          |                                          |                                    |
+|      | R1's hold misses.                            |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I22  | The tree stage hangs the north strip's 28    | moderate | The ECO stage gives a clock net over its | Run R2.                            |
+|      | clock-gate drivers on the north tree's root  |          | slew target the driver size with the     |                                    |
+|      | net, so one BUFx12 drives 105 fF over 440    |          | least slew and wires of twice the width  |                                    |
+|      | um; its farthest loads, the gate drivers at  |          | on M6 and M7. The tree's shape itself is |                                    |
+|      | the west end, saw 342 ps of slew at SS       |          | unchanged.                               |                                    |
+|      | against 320 ps and arrived 58 ps apart.      |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V1   | Review of the floorplan and clocking         | serious  | The budget (specification, section 8.2,  | Run T5, flat timing of the routed  |
 |      | sections before run T5. The hierarchy-skew   |          | table 10) counts the move at both ends   | top (hierarchy skew) and the sign- |

@@ -32,11 +32,15 @@ T5    cefdbc6  ilv_top      routed, GDS        -158.1    -2.56 ns  -165.9    0  
 T6    8be9311  ilv_top      routed (trial)     -104.2    -         -39.6     0         11     140,139
 R1    fccd14b  ilv_channel  routed, GDS        +44.0     0         +2.8      0         0      10,194
 R1    fccd14b  ilv_top      routed, GDS        +15.9     0         -16.6     0         0      140,139
+R2    fba42fb  ilv_channel  routed, GDS        +44.0     0         +2.8      0         0      10,194
+R2    fba42fb  ilv_top      ECO, GDS           +12.3     0         -12.0     0         0      140,139
 ====  =======  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).
 The T6 row gives trial T6a, with its slacks at global routing and its
-router's violations. R1 is the release run from a clean checkout.
+router's violations. R1 is the release run from a clean checkout. R2 is the
+ECO stage and the stages after it on R1's databases (``r2.rst``); its DRC
+column gives the ECO reroute's router violations.
 The bench figures come from the sign-off command's runs on RTL, given in
 section 2.
 

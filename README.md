@@ -16,11 +16,16 @@ channel interleaver held in four delay-line SRAMs, and sends 20 slots a cycle
 The design is **not signed off**. Release 1.0 is commit fccd14b, built
 and judged from a clean checkout in run R1 (`runs/r1.rst`). The partition
 `ilv_channel` passes the sign-off command there (`SIGNOFF PASS`, and again
-with its release bars). The top `ilv_top` routes with no violation and
-passes the sign-off command's routing, DRC, LVS, setup, clock and IR
-checks, but misses hold by 16.6 ps at FF and the slew limit on 70 pins, so
-it is not signed off. Every miss is listed in `signoff/pending` with its
-figure and cause.
+with its release bars) and again in run R2. The top `ilv_top` is not signed
+off. Run R2 (`runs/r2.rst`) added the ECO stage on R1's databases: it
+repairs slew, clock-branch delay and hold on extracted wires and routes
+its changes with no router violation. The top now meets hold at SS and TT
+and misses it at FF by 12.0 ps on 14 endpoints (R1: 16.6 ps on 191), has
+no signal pin over its slew limit (R1: 70), and still passes routing, LVS,
+setup, clocks and IR; 8 clock pins at the west end of the north tree's
+root net stay over the slew limit (352.1 ps at SS), which the stage's wider
+wires made worse. Every miss is listed in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
@@ -34,7 +39,7 @@ Each figure names the commit it was made from and its run in `runs/`.
 | Line and branch coverage, partition | 90% | 100% and 100% | 95efb30, P4 |
 | Mutants caught, top | | 29 of 30, 19 of 20 in control | bc335bc, F4 |
 | Mutants caught, partition | | 27 of 30, 19 of 20 in control; the survivors are equivalent after reset | 95efb30, P4 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with the release bars | fccd14b, R1 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with the release bars (R1); SIGNOFF PASS, 29 checks (R2) | fccd14b, R1; fba42fb, R2 |
 | Partition die area | at most 11,291 um2 | 11,291 um2 (130.68 x 86.40 um) | fccd14b, R1 |
 | Partition setup slack, SS, routed | at least 0 | +44.0 ps | fccd14b, R1 |
 | Partition hold slack, FF, routed | at least 0 | +2.8 ps | fccd14b, R1 |
@@ -44,24 +49,24 @@ Each figure names the commit it was made from and its run in `runs/`.
 | Partition DRC, router violations | 0 | 0, 0 | fccd14b, R1 |
 | Partition utilization, routed | 53% | 53.39% (core 124.20 x 82.08 um) | fccd14b, R1 |
 | Partition clock layers above the leaf level | M5 and M6 only | 14 entries, 5.061 um on M3 and M4 (open) | fccd14b, R1 |
-| Top sign-off | SIGNOFF PASS | not signed off: 23 checks pass, slack and electrical are open | fccd14b, R1 |
+| Top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks pass; slack (hold at FF) and electrical (8 clock pins) are open | fba42fb, R2 |
 | Top die area | at most 142,000 um2 | 141,995 um2 (639.792 x 221.94 um) | fccd14b, R1 |
-| Top setup slack at SS, routed | at least 0 | +15.9 ps (T5: -158.1 ps) | fccd14b, R1 |
-| Top hold slack at FF, routed | at least 0 | -16.6 ps, 191 endpoints (T5: -165.9 ps, 2,210) (open) | fccd14b, R1 |
-| Top signal slew | at most 320 ps | 70 pins over at SS, worst 452.7 ps (T5: 201, 613 ps) (open) | fccd14b, R1 |
-| Top static IR drop | at most 1.5% a rail | 1.39% on VDD, 1.48% on VSS | fccd14b, R1 |
-| Top clock port skew, clk_core | at most 45.5 ps | 22.8 ps at SS (T5: 71.0 ps) | fccd14b, R1 |
-| Top clock port skew, clk_ahb | at most 125 ps | 112.8 ps at SS (T5: 132.3 ps) | fccd14b, R1 |
-| Top clock slew at TT | at most 60 ps | 44.8 ps (T5: 88.0 ps) | fccd14b, R1 |
-| Top router violations | 0 | 0 (T5: 391) | fccd14b, R1 |
-| Top DRC | no class beyond a stock block's | 0 judged markers, on 295 of 1,472 windows that the deck samples (T5: 103) | fccd14b, R1 |
-| Top LVS | clean | 0 shorts, 0 opens (T5: 28 shorts) | fccd14b, R1 |
-| Hierarchy skew, flat timing | at most 100 ps | 94.6 ps at SS, 69.3 ps at FF (T5: 147.6 ps) | fccd14b, R1 |
-| Flat timing of the hierarchy | setup and hold met | setup met, hold -32.8 ps at FF in func, -48.6 ps at SS in shift (open) | fccd14b, R1 |
-| Top clock layers above the leaf level | M6 and M7 only | 1,938.7 um off M6 and M7 on 158 nets (T5: 2,165 um) (open) | fccd14b, R1 |
-| Crossing nets on M7 over the partitions | every crossing | 236 of 375 (T5: 59) (open) | fccd14b, R1 |
-| Free M7 tracks, PLL keep-out, channels, SLVT, padding | zero exceptions | all met | fccd14b, R1 |
-| Scan shift through every chain | every flop | 17,650 of 17,650 flops | fccd14b, R1 |
+| Top setup slack at SS, routed | at least 0 | +12.3 ps (R1: +15.9 ps, T5: -158.1 ps) | fba42fb, R2 |
+| Top hold slack at FF, routed | at least 0 | -12.0 ps, 14 endpoints; met at SS and TT (R1: -16.6 ps, 191; T5: -165.9 ps, 2,210) (open) | fba42fb, R2 |
+| Top signal slew | at most 320 ps | 8 pins over, the clock-gate drivers on the north tree's root net, 352.1 ps at SS, 362.3 ps at FF; no other pin (R1: 70 pins at SS, 452.7 ps) (open) | fba42fb, R2 |
+| Top static IR drop | at most 1.5% a rail | 1.39% on VDD, 1.48% on VSS | fba42fb, R2 |
+| Top clock port skew, clk_core | at most 45.5 ps | 33.4 ps at SS (R1: 22.8 ps, T5: 71.0 ps) | fba42fb, R2 |
+| Top clock port skew, clk_ahb | at most 125 ps | 113.0 ps at SS (R1: 112.8 ps, T5: 132.3 ps) | fba42fb, R2 |
+| Top clock slew at TT | at most 60 ps | 45.0 ps (R1: 44.8 ps, T5: 88.0 ps) | fba42fb, R2 |
+| Top router violations | 0 | 0 after the route (R1) and after the ECO stage's reroute (R2) (T5: 391) | fccd14b, R1; fba42fb, R2 |
+| Top DRC | no class beyond a stock block's | 0 judged markers, on 295 of 1,472 windows that the deck samples (T5: 103) | fccd14b, R1; fba42fb, R2 |
+| Top LVS | clean | 0 shorts, 0 opens (T5: 28 shorts) | fccd14b, R1; fba42fb, R2 |
+| Hierarchy skew, flat timing | at most 100 ps | 96.5 ps at SS, 69.3 ps at FF (R1: 94.6 ps, T5: 147.6 ps) | fba42fb, R2 |
+| Flat timing of the hierarchy | setup and hold met | setup met, hold met at SS in func, -32.8 ps at FF in func, -48.5 ps at SS in shift (open) | fba42fb, R2 |
+| Top clock layers above the leaf level | M6 and M7 only | 1,960.2 um off M6 and M7 on 158 nets (R1: 1,938.7 um) (open) | fba42fb, R2 |
+| Crossing nets on M7 over the partitions | every crossing | 238 of 375 (R1: 236, T5: 59) (open) | fba42fb, R2 |
+| Free M7 tracks, PLL keep-out, channels, SLVT, padding | zero exceptions | all met | fba42fb, R2 |
+| Scan shift through every chain | every flop | 17,650 of 17,650 flops | fba42fb, R2 |
 | Top global-route overflow | 0 | 0 | fccd14b, R1 |
 | Latency L | at most 14 cycles | 13 cycles by construction | specification, section 3 |
 
@@ -116,19 +121,22 @@ the partition's full sign-off at its freeze outline, and at the top: the
 freeze outline, the project's own clock structure with port skew and clock
 slew within their bars, the power grid and bumps (IR drop 1.39% and 1.48%),
 setup at every corner, a detailed route, DRC and LVS with no violation, a
-hierarchy skew of 94.6 ps in flat timing, and the hand-off views with the
+hierarchy skew of 96.5 ps in flat timing, an ECO stage in the chain that
+repairs signal slew and hold on the routed top (run R2), and the hand-off views with the
 integration notes in `doc/integration.rst`.
 
-Open, each with its figure in `signoff/pending`: at the top, hold (-16.6 ps
-at FF on 191 endpoints of the status block) and slew on 70 pins at SS, flat
-timing's hold (-32.8 ps at FF in func, -48.6 ps at SS in shift), the clock
-layers above the leaf level at both levels, 139 of 375 crossing nets not on
-M7 over their partition, the top's Liberty views on hold at its outputs,
-the ECO stage, which does not work on the routed top, and the serializer pin
-file, which its generator no longer writes. The scripts that both levels
-share have not been moved into `flow/common`. The causes are in
-`runs/r1.rst`, `runs/t6.rst` and Leedsichthys-ILV design review, rows I14 to
-I19.
+Open, each with its figure in `signoff/pending`: at the top, hold at FF
+(-12.0 ps on 14 endpoints, a scan path from the status block's snapshot
+registers into FIFO 0) and the slew of 8 clock-gate drivers on the north
+tree's root net, whose fix belongs in the tree stage (design review, row
+I22); flat timing's hold (-32.8 ps at FF in func, -48.5 ps at SS in shift);
+the clock layers above the leaf level at both levels; 137 of 375 crossing
+nets not on M7 over their partition; the top's Liberty views on hold at its
+outputs; the ECO stage's second round, which moved the tree's timing; and
+the serializer pin file, which its generator no longer writes. The scripts
+that both levels share have not been moved into `flow/common`. The causes
+are in `runs/r1.rst`, `runs/r2.rst`, `runs/t6.rst` and Leedsichthys-ILV
+design review, rows I14 to I22.
 
 ## Tools
 
@@ -146,7 +154,7 @@ Icarus Verilog, SymbiYosys with z3 and Yices, KLayout and Python 3.
 | `make formal` | the interleaver proofs for ROWS 100, 104, 124 and 128, and the QPP proof |
 | `make ilv_channel-abstract` | the partition to GDS and its LEF and Liberty views |
 | `make ilv_top-gds` | the top to GDS |
-| `make ilv_top-eco` | the ECO round on the routed top (slew, setup and hold repair and reroute) into its own database |
+| `make ilv_top-eco` | the ECO stage on the routed top: slew, branch-delay and hold repair on extracted wires and the reroute of what it touched, into the database that the final stages read |
 | `make handoff` | the hand-off views of both levels from the routed databases into `build/handoff/`, with the LEF-pin, serializer-order and view-against-flat checks |
 | `make all` | both levels to GDS |
 | `make signoff` | both levels to GDS, the full sign-off of both, and the project's checks: `check-routed-channel`, `check-routed-top`, `check-crossings-top`, `check-partition-power`, `flat-timing`, `xcheck`, `scan-sim-top` |
