@@ -14,10 +14,12 @@ runs it, with the final report, the GDS, both levels' sign-off, the
 project's checks and the hand-off, on the databases of run R1. It ran in
 R1's checkout, brought to commit fba42fb by ``git pull``: the flow files
 that changed since R1's commit fccd14b are the ECO stage itself, the
-partition's view rule in ``flow/ilv_channel/flow.mk`` and two edits shown to
-leave the placement unchanged (``strip_spread.tcl``, ``leaf_sinks.tcl``;
-commit 679ae9d), and a shared procedure of ``clock_balance.tcl``
-(``clock_gate_above.tcl``), so every stage up to the routed top is R1's.
+partition's view rule in ``flow/ilv_channel/flow.mk``, an edit of
+``strip_spread.tcl`` shown to leave the placement byte for byte unchanged and
+a procedure's new name in ``leaf_sinks.tcl`` (both commit 679ae9d), and
+``clock_balance.tcl``'s gate walk moved into ``clock_gate_above.tcl`` (not
+run since). No stage up to the routed top ran again, so those databases are
+R1's.
 ``make ilv_top-gds`` built the ECO stage and everything after it; the
 partition and the top's earlier stages were up to date. The top flow ran
 at 14 threads (``ILV_TOP_CORES=14``).
@@ -115,7 +117,8 @@ x3: legalizer with every cell locked, then the router      19
 The extractor leaves the wires in a state that the router reads as
 violations, so each extraction now runs in a session of its own (design
 review, row I20). With that, the router's first pass on the ECO's changes
-ended at 2,866 violations (R1's full route: 15,294).
+stood at 144 violations at 20% and 424 at 80% (R1's full route ended its
+first pass at 15,294).
 
 The router then stopped with ``[ERROR DRT-1231] Pin
 u_ingress.g_fifo[0].g_word[3].stored[59]$_DFF_P_/SE does not have access
@@ -153,13 +156,12 @@ The 8 slew pins left after round 1 are the west gate drivers on the north
 tree's root net (``clknet_0_clock_north``): with the BUFx24 and the wires of
 twice the width the stage read 362.3 ps there, against 342.1 ps before, so
 the wider wires added more capacitance than they took off resistance
-(design review, row I22). The hold endpoints left are the ingress pin
-registers and FIFO scan inputs whose new delay cells came out short on
-their routed wires.
+(design review, row I22). The worst hold endpoint left is a scan path from
+the snapshot registers into FIFO 0's word registers (section 4).
 
 A second round repaired 18 pins and 20 endpoints and routed clean (its
 router's passes ended at 0), but it rerouted the root net again for its
-width rule and the clock leaf nets beside its 25 new cells, and its
+width rule and the clock leaf nets beside its 25 new or moved cells, and its
 extraction read setup -21.08 ps on 2 endpoints and hold -28.34 ps on 126.
 The stage now runs one round (``ILV_ECO_ROUNDS = 1``). Its database here
 was written by the session after the last round (``ILV_ECO_ROUND=finish``)
