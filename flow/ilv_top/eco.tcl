@@ -6,17 +6,19 @@
 # extracted from its wires, with the slow, typical and fast corners loaded
 # at once (flow.mk sets CORNERS for this stage). Each repair is one edit
 # whose effect the timer reads at once:
-#   slew   a faster flavour of the driver, then a larger buffer, then a
-#          buffer after a gate that has no larger size
-#   hold   delay cells before the register input, the smallest first
+#   slew    a faster flavour of the driver, then a larger buffer, then a
+#           new buffer; a clock net its largest driver and wider wires
+#   branch  delay buffers out ahead of a clock gate whose branch is late
+#   hold    delay cells before the register input, the smallest first
 # The stock repair did not serve: on extracted parasitics it legalized and
 # rerouted after every buffer (13 buffers in 9 minutes, run T5), and on
 # placement estimates it inserted about 2,500 hold buffers, which the
 # router could not take among the routed wires. Only the new and resized
 # cells move; the nets that they touch lose their wires, the global router
-# gives every net its guide again, and the detailed router routes the
-# touched nets with the rest of the routing kept. A second round repairs
-# what the first round's new wires leave.
+# guides those nets, and the detailed router, in a session of its own,
+# routes them with the rest of the routing kept. Extraction and detailed
+# routing each run in a session of their own (eco_extract.tcl,
+# eco_route.tcl).
 set eco_script [file normalize [info script]]
 # flow.mk runs one session a round (ILV_ECO_ROUND 1, 2 and so on), each
 # on the database that the last round's router wrote, and a last session
@@ -589,10 +591,10 @@ proc unroute {state} {
     }
   }
   # Cells within two microns of a new or moved cell in its row: a new
-  # neighbour can take the access point of a pin whose wire stays, and the
-  # router then stopped (DRT-1231) a quarter of an hour into its first
-  # pass, on a FIFO register beside the scan enable's new buffer. Their
-  # nets are routed again too.
+  # neighbour can take the access point of a pin whose wire stays, so
+  # their nets are routed again too. This is a guard only: the router's
+  # stops on DRT-1231 in run R2 came on a register with no new neighbour,
+  # and the retry in reroute handles those.
   set reach [expr {round(2.0 * [$::block getDbUnitsPerMicron])}]
   set boxes {}
   dict for {name flag} $moved {
@@ -646,9 +648,9 @@ proc reroute {} {
   set_routing_layers -clock M6-M7
   set_global_routing_layer_adjustment M8 1.0
   set_global_routing_layer_adjustment M7 0
-  # The detailed router finds its own pin access, as in the route stage;
-  # with pin_access run here first it stopped on a scan enable pin of an
-  # untouched FIFO register (DRT-1231)
+  # The detailed router finds its own pin access, as in the route stage
+  # (a pin_access run here first made no difference to run R2's DRT-1231
+  # stop)
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::round.rpt
   # The detailed router runs in a session of its own (eco_route.tcl) on a
@@ -684,7 +686,7 @@ proc reroute {} {
     note "round $::round: $pin had no access point, its net routed again"
   }
   file delete $pre
-  set channel [open [file join $::env(LOG_DIR) 5_4_eco_route_${::round}_$attempt.log]]
+  set channel [open $log]
   set text [read $channel]
   close $channel
   set violations ""
