@@ -241,6 +241,10 @@ checks and the serializer order pass, and the view-against-flat check
 fails on hold at the same ports as in R1 (519.2 ps at ``ahb_rdata[1]`` at
 SS, 294.1 ps at FF).
 
+The stage's report lines, the router's passes, the worst hold path at FF
+and the slew list at SS are in ``r2_excerpts.txt``; the layout picture
+stays run R1's (``ilv_top_routed.png``), since the stage moved 78 cells.
+
 5 Open
 ======
 
