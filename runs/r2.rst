@@ -206,8 +206,10 @@ others          pass     lock, design, bench, coverage, mutants, gatesim,
 
 The worst hold path left is a scan path from the snapshot registers, whose
 branch the stage advanced by two delay buffers, into FIFO 0's word
-registers: the stage's trial of a third buffer had shown the same path, and
-the delay cells it put there came out short on their routed wires.
+registers: the stage's trial of a third buffer had shown the same path.
+FIFO 0's branch hangs on the north tree's root net, and its gate driver
+``clock_gate_driver_3`` takes 157.7 ps at FF behind that net's slew, so this
+hold miss and the slew miss share one cause (design review, row I22).
 
 Table 5 gives the project's checks on the run's databases.
 
