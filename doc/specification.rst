@@ -601,9 +601,15 @@ north tree             built by the tree builder below a root beside the
 gated branches         below each clock gate, location clusters of at most eight
                        registers as in the partition, and a driver beside the
                        gate, hung higher in the north tree by the branch's delay
-north partition        from the trunk's end, a buffer at x 289.5 um in the north
-branch                 strip, one for each pair of columns, and a tap beside
-                       each north-row partition clock pin
+gate feeds             for the gate drivers that would hang on the north tree's
+                       root net or on the root's input: a feed buffer for each
+                       cluster of drivers within 30 um, at the cluster's centre,
+                       and a west and an east side buffer at their feeds' mean
+                       place, on the trunk's end beside the north tree's root
+north partition        from the trunk's repeater, a buffer at x 289.5 um in the
+branch                 north strip beside the trunk's end, one for each pair of
+                       columns, and a tap beside each north-row partition clock
+                       pin
 south partition        from the trunk's repeater, a buffer in the trunk's
 branch                 pocket, one in the pockets of columns 1 and 2, and a tap
                        in a pocket above each south-row partition clock pin,
@@ -628,6 +634,14 @@ on M2 to M4 through the column channels. These pockets are 200 sites
 (10.8 um) wide, for the tap, a branch buffer and their delay buffers, and the
 trunk's pocket spans its column channel. Any delay ahead of a partition
 stands before its tap, beside the tap's driver, fixed in the same row.
+In run R2 the tree stage hung 28 gate drivers on the north tree's root net,
+which then ran 440 um with 30 loads, and its west loads saw 352 ps of slew at
+SS against the limit of 320 ps. With the gate feeds, no net above the feeds
+spans more than one side of the north strip; on R1's placement the worst
+load slew of a net above the gate drivers was 172 ps at global routing, on
+the trunk's end (trial s8). A gate on a feed keeps the depth of a driver on
+the root's input, and one that then stands 10 ps or more late bypasses its
+feed.
 Inside a partition the tree runs on M5 and M6 above the leaf level. ``clk_ahb`` enters on the west edge and feeds only
 the west end of the north strip. The only clock gates are those of the FIFO
 words and of the status block's counters and snapshot.

@@ -322,7 +322,12 @@ proc hang_tap {master pin input} {
   incr taps
 }
 
-set branch [clock_buffer_at $master partition_clock_root $source \
+# The north-row branch takes the trunk end's input: hung on the trunk's
+# output, it came 27 ps later than the free leaves once the gate feeds below
+# had taken the load off the north tree's root net (trial s8 on R1's
+# placement), and a late branch gets no delay.
+set north_feed [[[driver_inst $source] findITerm A] getNet]
+set branch [clock_buffer_at $master partition_clock_root $north_feed \
               [list [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2}] $strip_y]]
 foreach pair {0 1} {
   set pair_net [clock_buffer_at $master partition_clock_pair_$pair $branch [list [lindex $pair_xs $pair] $strip_y]]
@@ -343,7 +348,7 @@ foreach pair {0 1} inner {1 2} outer {0 3} {
   hang_tap $master $inner_pin $pair_net
   hang_tap $master [lindex $south_pins $outer] $pair_net
 }
-puts "clock_balance: partition branches from [$source getName] and [$feed_net getName], $taps taps"
+puts "clock_balance: partition branches from [$north_feed getName] and [$feed_net getName], $taps taps"
 
 # --------------------------------------------------------------------------
 # Gates
@@ -367,6 +372,127 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 puts "clock_balance: $moved gate moves"
+
+# --------------------------------------------------------------------------
+# Gate feeds
+# --------------------------------------------------------------------------
+
+# The moves above hung 28 gate drivers on the north tree's root net, which
+# then ran 440 um with 30 loads (113 fF at FF); the west gates saw 352 ps
+# of slew at SS against the limit of 320, and FIFO 0's gate driver took
+# 157.7 ps at FF (run R2). Fed from clock_north instead, the same gates
+# left that net with 14 loads over 467 um and 319 ps at global routing
+# (trial s8). So the gate drivers that the moves hang on clock_north or on
+# a net that the builder's root buffer drives go to a feed of their own:
+# one buffer for each cluster of drivers within 30 um in x, at the
+# cluster's centre. The feeds west of the north tree's root hang on one
+# side buffer at their mean place, those east of it on another, and the
+# side buffers take clock_north_trunk beside clock_north_root. A gate thus
+# keeps the depth that a driver on clock_north had, and no net above the
+# feeds spans more than one side of the strip. A gate that then stands
+# 10 ps or more late bypasses its feed.
+set north_net  [$block findNet clock_north]
+set north_root [driver_inst $north_net]
+set hung_nets  [list $north_net]
+foreach iterm [$north_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend hung_nets [[$inst findITerm Y] getNet]
+  }
+}
+set fed {}
+foreach net $hung_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match clock_gate_driver_* [$inst getName]]} {
+      lappend fed [list [lindex [$inst getLocation] 0] $iterm]
+    }
+  }
+}
+
+# A clock buffer on input (NULL leaves its input free), placed for the
+# legalizer at the mean place of the pins' instances, driving the pins
+proc clock_buffer_over {name input iterms} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set inst [odb::dbInst_create $block $::clock_balance_master $name]
+  set net  [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  if {$input ne "NULL"} {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $inst
+}
+set ::clock_balance_master $master
+
+set fed     [lsort -integer -index 0 $fed]
+set reach   [expr {30 * [$block getDbUnitsPerMicron]}]
+set clusters {}
+set cluster {}
+foreach member $fed {
+  if {[llength $cluster] && [lindex $member 0] - [lindex [lindex $cluster 0] 0] > $reach} {
+    lappend clusters $cluster
+    set cluster {}
+  }
+  lappend cluster $member
+}
+if {[llength $cluster]} {
+  lappend clusters $cluster
+}
+set feeds {}
+foreach cluster $clusters {
+  set name clock_gate_feed_[llength $feeds]
+  lappend feeds [clock_buffer_over $name NULL [lmap member $cluster {lindex $member 1}]]
+}
+set root_x [lindex [$north_root getLocation] 0]
+set sides 0
+foreach side {west east} {
+  set inputs {}
+  foreach feed $feeds {
+    set x [lindex [$feed getLocation] 0]
+    if {($side eq "west") == ($x < $root_x)} {
+      lappend inputs [$feed findITerm A]
+    }
+  }
+  if {[llength $inputs]} {
+    clock_buffer_over clock_gate_$side $source $inputs
+    incr sides
+  }
+}
+puts "clock_balance: [llength $fed] gate drivers on [llength $feeds] feeds below $sides side buffers"
+
+set means     [group_means $entries $members $inside]
+set reference [tcl::mathfunc::max {*}[lmap name [dict keys $leaves] {dict get $means $name}]]
+set lifted    0
+dict for {name entry} $entries {
+  if {[dict exists $leaves $name] || ![dict exists $members $name]} continue
+  set driver [driver_inst [$entry getNet]]
+  if {$driver eq "NULL" || ![string match clock_gate_driver_* [$driver getName]]} continue
+  set feed_net [[$driver findITerm A] getNet]
+  set feed     [driver_inst $feed_net]
+  if {![string match clock_gate_feed_* [$feed getName]]} continue
+  if {[dict get $means $name] - $reference < 10.0} continue
+  set side_net [[$feed findITerm A] getNet]
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $side_net
+  remove_unloaded $feed_net
+  incr lifted
+}
+puts [format "clock_balance: reference %.1f ps, %d late gates past their feeds" $reference $lifted]
 
 # --------------------------------------------------------------------------
 # Branches delayed as a whole
