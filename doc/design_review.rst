@@ -11,11 +11,12 @@ Leedsichthys-ILV design review
 
 The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Rows R1 to R7 are the faults found in the plan before design work.
-Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I22
+Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I23
 are faults found in the implementation runs. Rows V1 to V10 come from two
 independent readings of the changed floorplan, clocking and power sections
-of the specification before run T5, each made apart from their writing and
-with only the requirements and those sections at hand. Each fault is listed
+of the specification before run T5, and rows V11 to V16 from one reading of
+the changed clocking section before run R3, each made apart from their
+writing and with only the requirements and those sections at hand. Each fault is listed
 in table 1 with its failing case, its severity, the fix taken and the test or
 run that covers it. The fixes stand in Leedsichthys-ILV specification and
 Leedsichthys-ILV interface.
@@ -243,12 +244,25 @@ Table 1. Review findings
 |      | FF, and its 256 registers took most of run   |          |                                          |                                    |
 |      | R1's hold misses.                            |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I22  | The tree stage hangs the north strip's 28    | moderate | The ECO stage gives a clock net over its | Run R2.                            |
-|      | clock-gate drivers on the north tree's root  |          | slew target the driver size with the     |                                    |
-|      | net, so one BUFx12 drives 105 fF over 440    |          | least slew and wires of twice the width  |                                    |
-|      | um; its farthest loads, the gate drivers at  |          | on M6 and M7. The tree's shape itself is |                                    |
-|      | the west end, saw 342 ps of slew at SS       |          | unchanged.                               |                                    |
-|      | against 320 ps and arrived 58 ps apart.      |          |                                          |                                    |
+| I22  | The tree stage hangs the north strip's 28    | moderate | In run R2 the ECO stage gave the net a   | Trial s8 at global routing; run    |
+|      | clock-gate drivers on the north tree's root  |          | larger driver and wires of twice the     | R3.                                |
+|      | net, so one BUFx12 drives 105 fF over 440    |          | width, which raised the slew to 352 ps.  |                                    |
+|      | um; its farthest loads, the gate drivers at  |          | The tree stage now hangs those drivers   |                                    |
+|      | the west end, saw 342 ps of slew at SS       |          | on one feed per cluster below a west and |                                    |
+|      | against 320 ps and arrived 58 ps apart.      |          | an east side buffer (specification,      |                                    |
+|      |                                              |          | section 8.1), which also took the        |                                    |
+|      |                                              |          | reference leaf from 715.1 to 600.5 ps at |                                    |
+|      |                                              |          | SS on R1's placement.                    |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I23  | Flat timing read each net that crosses a     | serious  | make flat-timing joins each crossing net | make flat-timing on run R2's       |
+|      | partition edge as two halves, the top's from |          | into one wire from its driver to every   | databases; make flat-stitch-bad (a |
+|      | its SPEF to the partition pin and the        |          | load, under the top net's name           | lost port net stops the joining).  |
+|      | partition's from its port, and OpenSTA kept  |          | (scripts/stitch_spef.py), and counts an  |                                    |
+|      | one. 819 drivers counted as partly           |          | unused input port as a loadless driver.  |                                    |
+|      | annotated, the top's half of in_ready[5] (32 |          | On run R2's databases hold at FF then    |                                    |
+|      | fF) went unread, and hold at FF read -32.8   |          | reads -12.0 ps on 14 endpoints, as the   |                                    |
+|      | ps on 59 endpoints.                          |          | top's sign-off does, with no driver left |                                    |
+|      |                                              |          | unannotated.                             |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V1   | Review of the floorplan and clocking         | serious  | The budget (specification, section 8.2,  | Run T5, flat timing of the routed  |
 |      | sections before run T5. The hierarchy-skew   |          | table 10) counts the move at both ends   | top (hierarchy skew) and the sign- |
@@ -312,5 +326,46 @@ Table 1. Review findings
 |      | where its own rows give 50.5%, and the       |          | whole multiple of 2.16 um below the      | Run P5 (53.39%,                    |
 |      | narrowed core was said to be rounded down    |          | width that the target leaves.            | check-routed-channel).             |
 |      | from 125.26 um.                              |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V11  | Review of the changed clocking section       | serious  | The side buffers stand at their feeds'   | Run R3 (the sign-off's electrical  |
+|      | before run R3. The side buffers stand at     |          | mean place, and the section states that  | check on the routed top).          |
+|      | their feeds' mean place and also beside the  |          | the trunk end's net then runs about 310  |                                    |
+|      | root, and either reading leaves a long net:  |          | um with three loads (172 ps at SS at     |                                    |
+|      | at the mean place the trunk end's net runs   |          | global routing in trial s8). The claim   |                                    |
+|      | about 310 um along the strip, beside the     |          | that no net above the feeds spans both   |                                    |
+|      | root a side net runs up to 270 um.           |          | sides is withdrawn.                      |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V12  | The section said that a gate on a feed keeps | serious  | The section gives the depth (one buffer  | Trial s8 (1 of 33 drivers          |
+|      | the depth of a driver on clock_north. It is  |          | deeper than a driver on clock_north, as  | bypassed); run R3.                 |
+|      | one buffer deeper, and a bypass onto         |          | deep as one on the root net), and a      |                                    |
+|      | clock_north would bring back R2's long,      |          | bypassed driver goes onto its side       |                                    |
+|      | loaded net.                                  |          | buffer's net, never onto clock_north.    |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V13  | The 10 ps lateness rule named no reference   | moderate | Lateness is the registers' mean at SS    | Run R3 (clocks check, make flat-   |
+|      | or corner, and early gates were not covered. |          | against the reference of section 8.2, on | timing).                           |
+|      |                                              |          | placement estimates, and an early gate   |                                    |
+|      |                                              |          | is delayed like any other group. The 10  |                                    |
+|      |                                              |          | ps threshold is tied to no limit, and    |                                    |
+|      |                                              |          | the skew of gated against free registers |                                    |
+|      |                                              |          | is judged by the sign-off's clocks check |                                    |
+|      |                                              |          | and flat timing.                         |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V14  | The cluster rule did not say whether 30 um   | moderate | A cluster spans at most 30 um in x from  | Trial s8; run R3.                  |
+|      | bounds a chain or a span, which side a       |          | its westmost driver, and a feed's side   |                                    |
+|      | cluster at the centre takes, or how many     |          | is set by its place against the root     |                                    |
+|      | drivers a feed may take.                     |          | buffer. No fanout cap is set; the        |                                    |
+|      |                                              |          | largest feed in trial s8 drove eight     |                                    |
+|      |                                              |          | drivers.                                 |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V15  | The fix was shown on R1's placement in one   | moderate | The section names the corner (SS) and    | Run R3.                            |
+|      | trial at global routing with no corner, and  |          | the stage (global routing) of each       |                                    |
+|      | the root net's 100 um buffer spacing is not  |          | figure, and the routed figures come from |                                    |
+|      | enforced by the builder.                     |          | run R3. The builder's spacing is left as |                                    |
+|      |                                              |          | it is.                                   |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V16  | Nets were named loosely, the trunk's new     | minor    | Each net is named by its driver, the     | Specification, section 8.1.        |
+|      | load was not listed, and no reason was given |          | trunk entry lists the branch, and the    |                                    |
+|      | for moving the north partition branch.       |          | reason (27 ps late at the tree stage in  |                                    |
+|      |                                              |          | trial s8) is given.                      |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 

@@ -594,7 +594,7 @@ south strip tree       a delay chain, then a balanced binary tree along the stri
 north trunk            a net of 95 um up the middle column channel to a repeater
                        in a one-row pocket where that channel crosses the row
                        channel, and a second of 95 um to the trunk's end in the
-                       north strip
+                       north strip, which also feeds the north partition branch
 north tree             built by the tree builder below a root beside the
                        trunk's end, for the north strip's registers and clock
                        gates, buffers up to 100 um apart
@@ -602,14 +602,16 @@ gated branches         below each clock gate, location clusters of at most eight
                        registers as in the partition, and a driver beside the
                        gate, hung higher in the north tree by the branch's delay
 gate feeds             for the gate drivers that would hang on the north tree's
-                       root net or on the root's input: a feed buffer for each
-                       cluster of drivers within 30 um, at the cluster's centre,
-                       and a west and an east side buffer at their feeds' mean
-                       place, on the trunk's end beside the north tree's root
-north partition        from the trunk's repeater, a buffer at x 289.5 um in the
-branch                 north strip beside the trunk's end, one for each pair of
-                       columns, and a tap beside each north-row partition clock
-                       pin
+                       root net or on its input net (clock_north): a feed
+                       buffer for each cluster of drivers spanning at most
+                       30 um in x, at the cluster's centre, and a west and an
+                       east side buffer at the mean place of the feeds on their
+                       side of the root, driven by the trunk end's output net
+                       beside the root's own buffer
+north partition        from the repeater's output at the trunk's end, a buffer
+branch                 at x 289.5 um in the north strip, one for each pair of
+                       columns, and a tap beside each north-row partition
+                       clock pin
 south partition        from the trunk's repeater, a buffer in the trunk's
 branch                 pocket, one in the pockets of columns 1 and 2, and a tap
                        in a pocket above each south-row partition clock pin,
@@ -634,14 +636,24 @@ on M2 to M4 through the column channels. These pockets are 200 sites
 (10.8 um) wide, for the tap, a branch buffer and their delay buffers, and the
 trunk's pocket spans its column channel. Any delay ahead of a partition
 stands before its tap, beside the tap's driver, fixed in the same row.
+
 In run R2 the tree stage hung 28 gate drivers on the north tree's root net,
 which then ran 440 um with 30 loads, and its west loads saw 352 ps of slew at
-SS against the limit of 320 ps. With the gate feeds, no net above the feeds
-spans more than one side of the north strip; on R1's placement the worst
-load slew of a net above the gate drivers was 172 ps at global routing, on
-the trunk's end (trial s8). A gate on a feed keeps the depth of a driver on
-the root's input, and one that then stands 10 ps or more late bypasses its
-feed.
+SS against the limit of 320 ps. The gate feeds split that load. A gated path
+runs from the trunk end's net through a side buffer and a feed to the gate's
+driver, one buffer deeper than a driver on clock_north and as deep as a
+driver on the root net. The trunk end's net runs along the strip to the two
+side buffers (about 310 um apart, three loads). On R1's placement (trial s8)
+each side buffer drove three feeds, each feed drove the drivers of one or two
+FIFOs (at most eight), the worst load slew at SS of a net above the gate
+drivers was 172 ps at global routing, on the trunk end's net, and no feed's
+net exceeded 31 ps. A gate group whose registers' mean at SS
+lies 10 ps or more after the reference of section 8.2 has its driver moved
+past its feed onto the side buffer's net, and an early gate is delayed as
+any other group is. Hung on the trunk end's output, the north partition
+branch came 27 ps later than the free leaves in that trial, and a late
+branch gets no delay, so it takes the repeater's output instead.
+
 Inside a partition the tree runs on M5 and M6 above the leaf level. ``clk_ahb`` enters on the west edge and feeds only
 the west end of the north strip. The only clock gates are those of the FIFO
 words and of the status block's counters and snapshot.

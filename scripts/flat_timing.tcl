@@ -60,6 +60,7 @@ set channel_spef    [input ILV_CHANNEL_SPEF    build/ilv_channel/results/asap7/i
 set top_netlist     [input ILV_TOP_NETLIST     build/ilv_top/results/asap7/ilv_top/base/6_final.v]
 set top_spef        [input ILV_TOP_SPEF        build/ilv_top/results/asap7/ilv_top/base/6_final.spef]
 set top_sdc         [input ILV_TOP_SDC         flow/ilv_top/ilv_top.sdc]
+set crossing_spef   [input ILV_CROSSING_SPEF]
 
 title "Flat timing of ilv_top, corner $corner, mode $mode"
 
@@ -80,6 +81,9 @@ foreach file [list {*}$liberty $channel_netlist $channel_spef $top_netlist $top_
 if {$top_spef ne "" && ![file readable $top_spef]} {
   fail "missing file $top_spef"
 }
+if {$top_spef ne "" && ![file readable $crossing_spef]} {
+  fail "missing crossing-net SPEF '$crossing_spef'"
+}
 if {[llength $failures]} {
   verdict
 }
@@ -96,6 +100,7 @@ foreach {label value} [list "Liberty files" [llength $liberty] \
                             "partition SPEF" $channel_spef \
                             "top netlist" $top_netlist \
                             "top SPEF" [expr {$top_spef eq "" ? "(none)" : $top_spef}] \
+                            "crossing SPEF" [expr {$top_spef eq "" ? "(none)" : $crossing_spef}] \
                             "top SDC" $top_sdc] {
   puts [format "  %-18s %s" $label $value]
 }
@@ -158,6 +163,12 @@ set spef_status [catch {
   foreach channel $channels {
     read_spef -path [get_full_name $channel] $channel_spef
   }
+
+  # Each crossing net as one wire from its driver to every load, in place
+  # of the two halves read above
+  if {$top_spef ne ""} {
+    read_spef $crossing_spef
+  }
 } spef_error]
 set spef_messages [sta::redirect_string_end]
 if {$spef_status} {
@@ -201,6 +212,7 @@ if {[llength $sram_cells]} {
 # net wrongly until its SPEF is read again, so the top's is read twice.
 if {$top_spef ne ""} {
   read_spef $top_spef
+  read_spef $crossing_spef
 }
 
 title "Parasitic annotation"
@@ -213,7 +225,8 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unan
   set partial_count 0
 }
 
-# Drivers of loadless nets, such as the tree's dummy loads, have no SPEF net
+# Drivers of loadless nets, such as the tree's dummy loads and unused
+# input ports, have no SPEF net
 set unannotated {}
 set floating 0
 foreach name [regexp -all -inline -line {^ \S+$} $unannotated_list] {
@@ -221,11 +234,13 @@ foreach name [regexp -all -inline -line {^ \S+$} $unannotated_list] {
   set driver [get_pins -quiet $name]
   if {[llength $driver]} {
     set net [get_nets -quiet -of_objects $driver]
+    set own_ports 0
   } else {
     set net [get_nets -quiet $name]
+    set own_ports 1
   }
   if {$net in {"" NULL} || ([llength [get_pins -quiet -of_objects $net]] <= [llength $driver]
-                           && ![llength [get_ports -quiet -of_objects $net]])} {
+                           && [llength [get_ports -quiet -of_objects $net]] <= $own_ports)} {
     incr floating
     continue
   }

@@ -49,7 +49,14 @@ flat-timing:
 	grep -H '^FLAT ' $(addprefix $(FLAT_WORK)/,$(addsuffix .log,$(FLAT_RUNS))) || status=1; \
 	exit $$status
 
-$(FLAT_TARGETS): flat-timing-%:
+# The crossing nets joined across the partition edge (stitch_spef.py)
+FLAT_CROSSING_SPEF  = $(FLAT_WORK)/crossing.spef
+
+$(FLAT_CROSSING_SPEF): $(ILV_TOP_SPEF) $(ILV_CHANNEL_SPEF) scripts/stitch_spef.py
+	@mkdir -p $(FLAT_WORK)
+	python3 scripts/stitch_spef.py $(ILV_TOP_SPEF) $(ILV_CHANNEL_SPEF) $@ || { rm -f $@; exit 1; }
+
+$(FLAT_TARGETS): flat-timing-%: $(FLAT_CROSSING_SPEF)
 	@mkdir -p $(FLAT_WORK)
 	@echo "flat timing $*: $(FLAT_WORK)/$*.log"
 	@status=0; \
@@ -60,9 +67,23 @@ $(FLAT_TARGETS): flat-timing-%:
 	ILV_CHANNEL_SPEF=$(ILV_CHANNEL_SPEF) \
 	ILV_TOP_NETLIST=$(ILV_TOP_NETLIST) \
 	ILV_TOP_SPEF=$(ILV_TOP_SPEF) \
+	ILV_CROSSING_SPEF=$(FLAT_CROSSING_SPEF) \
 	ILV_TOP_SDC=$(ILV_TOP_SDC) \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	  > $(FLAT_WORK)/$*.log 2>&1 || status=$$?; \
 	grep -E '^(note|FAIL|FLAT)|^  (setup|hold) |skew' $(FLAT_WORK)/$*.log || true; \
 	tail -n 1 $(FLAT_WORK)/$*.log | grep -q '^FLAT PASS$$' || exit 1; \
 	exit $$status
+
+# The joining seen to fail: a partition SPEF whose in_ready port has lost
+# its net must stop stitch_spef.py
+FLAT_BAD            = $(FLAT_WORK)/bad
+
+.PHONY: flat-stitch-bad
+flat-stitch-bad:
+	@mkdir -p $(FLAT_BAD)
+	sed 's/^\*P in_ready O$$/*P in_ready_lost O/' $(ILV_CHANNEL_SPEF) > $(FLAT_BAD)/channel.spef
+	@if python3 scripts/stitch_spef.py $(ILV_TOP_SPEF) $(FLAT_BAD)/channel.spef $(FLAT_BAD)/crossing.spef; then \
+	  echo "FLAT STITCH BAD-INPUT FAIL: a lost port net went unnoticed"; exit 1; \
+	fi; \
+	echo "FLAT STITCH BAD-INPUT PASS: the lost port net stopped the joining"

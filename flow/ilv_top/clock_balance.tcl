@@ -388,9 +388,10 @@ puts "clock_balance: $moved gate moves"
 # cluster's centre. The feeds west of the north tree's root hang on one
 # side buffer at their mean place, those east of it on another, and the
 # side buffers take clock_north_trunk beside clock_north_root. A gate thus
-# keeps the depth that a driver on clock_north had, and no net above the
-# feeds spans more than one side of the strip. A gate that then stands
-# 10 ps or more late bypasses its feed.
+# sits one buffer deeper than a driver on clock_north and as deep as one on
+# the root net, and only clock_north_trunk runs to both sides of the strip.
+# A gate that then stands 10 ps or more late goes past its feed onto the
+# side buffer's net.
 set north_net  [$block findNet clock_north]
 set north_root [driver_inst $north_net]
 set hung_nets  [list $north_net]
