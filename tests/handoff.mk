@@ -169,9 +169,12 @@ handoff-check-timing:
 
 handoff-check-timing-%:
 	@mkdir -p $(HANDOFF_DIR)/checks
+	python3 scripts/stitch_spef.py $(HANDOFF_DIR)/spef/ilv_top_$*.spef $(HANDOFF_DIR)/spef/ilv_channel_$*.spef \
+	  $(HANDOFF_DIR)/checks/crossing_$*.spef
 	@$(call handoff_run,flat_boundary_$*,ILV_SIDE=flat ILV_CORNER=$* ILV_LIBERTY='$(HANDOFF_LIBS_$*)' \
 	  $(HANDOFF_FLAT_INPUTS) ILV_CHANNEL_SPEF=$(HANDOFF_DIR)/spef/ilv_channel_$*.spef \
 	  ILV_TOP_SPEF=$(HANDOFF_DIR)/spef/ilv_top_$*.spef ILV_SLACKS=$(HANDOFF_DIR)/checks/flat_$*.tsv \
+	  ILV_CROSSING_SPEF=$(HANDOFF_DIR)/checks/crossing_$*.spef \
 	  ILV_CLOCK_REPORT=$(HANDOFF_DIR)/checks/clock_insertion_$*.tsv \
 	  $(HANDOFF_STA) scripts/handoff/boundary_timing.tcl)
 	@grep '^insertion:' $(HANDOFF_DIR)/logs/flat_boundary_$*.log

@@ -29,8 +29,9 @@ if {$side eq "flat"} {
   set channel_spef    [input ILV_CHANNEL_SPEF]
   set top_netlist     [input ILV_TOP_NETLIST]
   set top_spef        [input ILV_TOP_SPEF]
+  set crossing_spef   [input ILV_CROSSING_SPEF]
   set clock_report    [input ILV_CLOCK_REPORT]
-  lappend inputs $channel_netlist $channel_spef $top_netlist $top_spef
+  lappend inputs $channel_netlist $channel_spef $top_netlist $top_spef $crossing_spef
 } else {
   set view [input ILV_VIEW]
   lappend inputs $view
@@ -125,6 +126,9 @@ if {$side eq "flat"} {
   foreach channel [get_cells -filter "ref_name == ilv_channel"] {
     read_spef -path [get_full_name $channel] $channel_spef
   }
+
+  # Nets that cross a partition edge, joined into one wire each
+  read_spef $crossing_spef
 }
 
 # --------------------------------------------------------------------------
