@@ -186,19 +186,23 @@ if {[llength $spef_warnings]} {
 # Constraints
 # --------------------------------------------------------------------------
 
+# With SE held at 1, OpenSTA takes the ICG's conditional arc, which has no
+# rising edge, so the gated registers lose their clock. In shift the gates
+# are transparent, so their SE pins are left free for the timer instead,
+# before the SDC is read: its port budgets count from the register nearest
+# the mean clock arrival, and with the gated registers unclocked that was an
+# ungated one 170 ps early in clk_ahb (u_status_sync.status_set[2]), which
+# failed hold at the gated counters by 48.5 ps (run R2).
+if {$mode eq "shift"} {
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_logic_dc [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
+}
+
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $top_sdc
 if {![get_property [get_clocks clk_core] is_propagated]} {
   fail "the SDC left clk_core ideal"
-}
-
-# With SE held at 1, OpenSTA takes the ICG's conditional arc, which has no
-# rising edge, so the gated registers lose their clock. In shift the gates
-# are transparent, so their SE pins are left free for the timer instead.
-if {$mode eq "shift"} {
-  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-  set_logic_dc [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
 }
 
 # The SRAM views are typical only, so they keep the partition's 10% derate
