@@ -504,9 +504,12 @@ the AHB-Lite pins, and each has a 3.0 ns budget of the 10 ns shift cycle.
 ``make handoff`` writes the views of table 9 into ``build/handoff`` from the
 routed databases (``HANDOFF_CHANNEL_ODB`` and ``HANDOFF_TOP_ODB``, by default
 the flows' final databases). Each timing view is written in an OpenROAD
-session of its own, from the mode's constraints with the clock pins left
+session of its own, from the mode's constraints with every port left
 undriven, and the top's view reads the partition's view of the same corner
-and mode.
+and mode. Each session writes two views. The view times setup, and the early
+view, whose clock-to-output arcs are moved by each output's earliest against
+its latest arrival, times hold. OpenSTA reads them with ``read_liberty -max``
+and ``read_liberty -min``.
 
 Table 9. Hand-off views
 
@@ -518,6 +521,8 @@ File                                 Level            Corners, modes          So
 ``lef/ilv_channel.lef``              partition        \-                      routed database
 ``lib/LEVEL_CORNER_MODE.lib``        both             slow, fast; func,       write_timing_model
                                                       shift
+``lib/LEVEL_CORNER_MODE_early.lib``  both             slow, fast; func,       the view, arcs
+                                                      shift                   moved per output
 ``verilog/LEVEL.v``                  both             \-                      routed database
 ``spef/LEVEL_CORNER.spef``           both             slow, fast              extract_parasitics
 ``sdc/LEVEL_MODE.sdc``               both             func, shift             write_sdc
@@ -548,7 +553,8 @@ timing of both netlists and their SPEF (``scripts/handoff/boundary_timing.tcl``
 and ``compare_boundary.tcl``). The paths are those from each boundary port of
 table 4 other than scan to the registers of its clock, and from those
 registers to each output, with every port delay 0 from its clock at the pin,
-the clock pins undriven and no derate on either side. The tolerance is 10 ps
+the ports undriven and no derate on either side, the view side reading the
+view for setup and the early view for hold. The tolerance is 10 ps
 on each port's setup and hold slack. Table 10 gives the largest differences
 (view slack less flat slack) on the R1 database, where the check fails.
 

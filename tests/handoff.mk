@@ -54,7 +54,8 @@ handoff_run = mkdir -p $(HANDOFF_DIR)/logs; \
 
 HANDOFF_SPEF    = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
 HANDOFF_VERILOG = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/verilog/$(level).v)
-HANDOFF_LIB     = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lib/$(level)_$(corner)_$(mode).lib)))
+HANDOFF_LIB     = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+                    $(HANDOFF_DIR)/lib/$(level)_$(corner)_$(mode).lib $(HANDOFF_DIR)/lib/$(level)_$(corner)_$(mode)_early.lib)))
 HANDOFF_SDC     = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(level)_$(mode).sdc))
 HANDOFF_LEF     = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/lef/$(level).lef)
 HANDOFF_GDS     = $(HANDOFF_DIR)/gds/ilv_top.gds
@@ -77,6 +78,8 @@ $(HANDOFF_DIR)/verilog/$(1).v: scripts/handoff/extract.tcl
 endef
 
 # The top's view reads the partition's view of the same corner and mode.
+# Each session writes the view for setup and, beside it, the early view
+# for hold (timing_view.tcl).
 handoff_partition_view = $(if $(filter ilv_top,$(1)),$(HANDOFF_DIR)/lib/ilv_channel_$(2)_$(3).lib)
 
 define handoff_lib_rule
@@ -85,8 +88,12 @@ $(HANDOFF_DIR)/lib/$(1)_$(2)_$(3).lib: $(HANDOFF_DIR)/spef/$(1)_$(2).spef $(call
 	@$$(call handoff_run,lib_$(1)_$(2)_$(3),ILV_WRITE=view ILV_LEVEL=$(1) ILV_CORNER=$(2) ILV_MODE=$(3) \
 	  ILV_ODB=$$(HANDOFF_ODB_$(1)) ILV_SPEF=$(HANDOFF_DIR)/spef/$(1)_$(2).spef ILV_SDC=$$(HANDOFF_SDC_$(1)_$(3)) \
 	  ILV_LIBERTY='$$(HANDOFF_LIBS_$(2)) $(call handoff_partition_view,$(1),$(2),$(3))' ILV_OUTPUT=$$@ \
-	  $$(HANDOFF_OPENROAD) scripts/handoff/timing_view.tcl)
+	  ILV_EARLY_OUTPUT=$(HANDOFF_DIR)/lib/$(1)_$(2)_$(3)_early.lib $$(HANDOFF_OPENROAD) scripts/handoff/timing_view.tcl)
+	@grep '^view: wrote .*_early.lib' $(HANDOFF_DIR)/logs/lib_$(1)_$(2)_$(3).log
 	@echo "handoff: $$@"
+
+$(HANDOFF_DIR)/lib/$(1)_$(2)_$(3)_early.lib: $(HANDOFF_DIR)/lib/$(1)_$(2)_$(3).lib
+	@test -s $$@ || { echo "handoff: $$@ was not written"; exit 1; }
 endef
 
 # Constraints as resolved on the layout, from the slow corner
@@ -179,7 +186,8 @@ handoff-check-timing-%:
 	  $(HANDOFF_STA) scripts/handoff/boundary_timing.tcl)
 	@grep '^insertion:' $(HANDOFF_DIR)/logs/flat_boundary_$*.log
 	@$(call handoff_run,view_boundary_$*,ILV_SIDE=view ILV_CORNER=$* ILV_LIBERTY='$(HANDOFF_LIBS_$*)' \
-	  ILV_VIEW=$(HANDOFF_DIR)/lib/ilv_top_$*_func.lib ILV_SLACKS=$(HANDOFF_DIR)/checks/view_$*.tsv \
+	  ILV_VIEW=$(HANDOFF_DIR)/lib/ilv_top_$*_func.lib ILV_EARLY_VIEW=$(HANDOFF_DIR)/lib/ilv_top_$*_func_early.lib \
+	  ILV_SLACKS=$(HANDOFF_DIR)/checks/view_$*.tsv \
 	  $(HANDOFF_STA) scripts/handoff/boundary_timing.tcl)
 	@tclsh scripts/handoff/compare_boundary.tcl $(HANDOFF_DIR)/checks/flat_$*.tsv \
 	  $(HANDOFF_DIR)/checks/view_$*.tsv $(HANDOFF_TIMING_TOLERANCE) $* | tee $(HANDOFF_DIR)/checks/timing_$*.log
@@ -243,7 +251,8 @@ handoff-check-lef-bad:
 handoff-check-timing-bad:
 	@mkdir -p $(HANDOFF_BAD)
 	@$(call handoff_run,view_boundary_bad,ILV_SIDE=view ILV_CORNER=slow ILV_LIBERTY='$(HANDOFF_LIBS_slow)' \
-	  ILV_VIEW=$(HANDOFF_DIR)/lib/ilv_top_fast_func.lib ILV_SLACKS=$(HANDOFF_BAD)/view_slow.tsv \
+	  ILV_VIEW=$(HANDOFF_DIR)/lib/ilv_top_fast_func.lib ILV_EARLY_VIEW=$(HANDOFF_DIR)/lib/ilv_top_fast_func_early.lib \
+	  ILV_SLACKS=$(HANDOFF_BAD)/view_slow.tsv \
 	  $(HANDOFF_STA) scripts/handoff/boundary_timing.tcl)
 	@if tclsh scripts/handoff/compare_boundary.tcl $(HANDOFF_DIR)/checks/flat_slow.tsv $(HANDOFF_BAD)/view_slow.tsv \
 	    $(HANDOFF_TIMING_TOLERANCE) bad > $(HANDOFF_BAD)/timing.log 2>&1; then \

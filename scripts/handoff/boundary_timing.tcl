@@ -33,8 +33,9 @@ if {$side eq "flat"} {
   set clock_report    [input ILV_CLOCK_REPORT]
   lappend inputs $channel_netlist $channel_spef $top_netlist $top_spef $crossing_spef
 } else {
-  set view [input ILV_VIEW]
-  lappend inputs $view
+  set view       [input ILV_VIEW]
+  set early_view [input ILV_EARLY_VIEW]
+  lappend inputs $view $early_view
 }
 foreach file $inputs {
   if {![file readable $file]} {
@@ -57,7 +58,9 @@ if {$side eq "flat"} {
   read_verilog $top_netlist
   link_design ilv_top
 } else {
-  read_liberty $view
+  # The view times setup and the early view hold, as the chip reads them
+  read_liberty -max $view
+  read_liberty -min $early_view
 
   # Wrapper around the view's cell
   set widths {}
