@@ -103,7 +103,7 @@ export POST_MACRO_PLACE_TCL   = $(FLOW_DIR)/pins.tcl
 export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 
 # Flops become scan flops once the netlist is read
-export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL     = flow/common/scan_replace.tcl
 
 # --------------------------------------------------------------------------
 # Placement
@@ -113,8 +113,8 @@ export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_replace.tcl
 # legalizes sources padding.tcl first. The global placer ignores padding by
 # master, so it reserves one site beside every cell instead.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL   = flow/common/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/common/padding.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
 

@@ -4,8 +4,10 @@
 
 # The partition's own changes to the tree, which pre_cts.tcl prepared
 if {[info exists ::sram_clock_pins]} {
-  foreach script {gated_branches.tcl clock_gates.tcl sram_clocks.tcl} {
-    source [file join [file dirname [info script]] $script]
+  set flow_dir [file dirname [info script]]
+  foreach script [list [file join $flow_dir .. common gated_branches.tcl] \
+                       [file join $flow_dir clock_gates.tcl] [file join $flow_dir sram_clocks.tcl]] {
+    source $script
   }
 }
 

@@ -2,7 +2,7 @@
 # pre_cts.tcl  Padding and SRAM clock pins before the tree
 # ==========================================================================
 
-source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] .. common padding.tcl]
 
 # The tree builder puts SRAM clock pins on a macro tree of their own, which
 # it balances poorly against the registers. Their pins are taken off the

@@ -2,7 +2,7 @@
 # pre_global_route.tcl  Padding, and M6 kept for the clock tree
 # ==========================================================================
 
-source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] .. common padding.tcl]
 
 # The clock tree above the leaf level may use M5 and M6 only. With signals
 # free to take M6 as well, horizontal trunks over the row pointers found it

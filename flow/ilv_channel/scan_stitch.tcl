@@ -56,19 +56,7 @@ for {set k 0} {$k < $chains} {incr k} {
 
 # Each scan port gets a buffer of its own at the pin, as the ports that
 # switch in the other modes have.
-proc port_location {bterm} {
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc place_near {inst location} {
-  lassign $location x y
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
+source [file join [file dirname [info script]] .. common scan_ports.tcl]
 
 # A constant driver of scan_out, and what fed only it, is removed
 proc prune {inst} {

@@ -140,7 +140,7 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {150 120}
 # legalizes sources the partition's padding.tcl, which states the same
 # rule, first. The global placer ignores padding by master, so it
 # reserves one site beside every cell instead.
-PADDING_TCL                   = flow/ilv_channel/padding.tcl
+PADDING_TCL                   = flow/common/padding.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PRE_DETAIL_PLACE_TCL   = $(PADDING_TCL)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PADDING_TCL)

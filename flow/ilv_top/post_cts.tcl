@@ -8,7 +8,7 @@ set flow_dir [file dirname [info script]]
 # bisection, then a driver beside each gate and far registers moved to
 # their nearest leaf
 set ::gated_bisect 1
-source [file join $flow_dir .. ilv_channel gated_branches.tcl]
+source [file join $flow_dir .. common gated_branches.tcl]
 source [file join $flow_dir leaf_sinks.tcl]
 source [file join $flow_dir clock_buffer.tcl]
 source [file join $flow_dir clock_gates.tcl]

@@ -2,7 +2,7 @@
 # pre_cts.tcl  Padding and clock gate places before the tree
 # ==========================================================================
 
-source [file join [file dirname [info script]] .. ilv_channel padding.tcl]
+source [file join [file dirname [info script]] .. common padding.tcl]
 
 # --------------------------------------------------------------------------
 # Clock gates

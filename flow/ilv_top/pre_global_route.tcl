@@ -4,7 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 
-source [file join $flow_dir .. ilv_channel padding.tcl]
+source [file join $flow_dir .. common padding.tcl]
 
 # After the grid, whose vias into the partitions' M6 pins these would stand
 # in the way of
