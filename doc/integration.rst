@@ -249,138 +249,138 @@ Channel    Signal   Pin                  x (um)    Layer
 1          slot 19  ``egr_slot[39]``      135.420  M5
 1          mark     ``egr_mark[1]``       138.348  M5
 1          row 0    ``egr_row0[1]``       141.276  M5
-2          slot 0   ``egr_slot[40]``      156.060  M5
-2          slot 1   ``egr_slot[41]``      158.988  M5
-2          slot 2   ``egr_slot[42]``      161.916  M5
-2          slot 3   ``egr_slot[43]``      164.844  M5
-2          slot 4   ``egr_slot[44]``      167.772  M5
-2          slot 5   ``egr_slot[45]``      170.700  M5
-2          slot 6   ``egr_slot[46]``      173.628  M5
-2          slot 7   ``egr_slot[47]``      176.556  M5
-2          slot 8   ``egr_slot[48]``      179.484  M5
-2          slot 9   ``egr_slot[49]``      182.412  M5
-2          slot 10  ``egr_slot[50]``      185.340  M5
-2          slot 11  ``egr_slot[51]``      188.268  M5
-2          slot 12  ``egr_slot[52]``      191.196  M5
-2          slot 13  ``egr_slot[53]``      194.124  M5
-2          slot 14  ``egr_slot[54]``      197.052  M5
-2          slot 15  ``egr_slot[55]``      199.980  M5
-2          slot 16  ``egr_slot[56]``      202.908  M5
-2          slot 17  ``egr_slot[57]``      205.836  M5
-2          slot 18  ``egr_slot[58]``      208.764  M5
-2          slot 19  ``egr_slot[59]``      211.692  M5
-2          mark     ``egr_mark[2]``       214.620  M5
-2          row 0    ``egr_row0[2]``       217.548  M5
-3          slot 0   ``egr_slot[60]``      220.476  M5
-3          slot 1   ``egr_slot[61]``      223.404  M5
-3          slot 2   ``egr_slot[62]``      226.332  M5
-3          slot 3   ``egr_slot[63]``      229.260  M5
-3          slot 4   ``egr_slot[64]``      232.188  M5
-3          slot 5   ``egr_slot[65]``      235.116  M5
-3          slot 6   ``egr_slot[66]``      238.044  M5
-3          slot 7   ``egr_slot[67]``      240.972  M5
-3          slot 8   ``egr_slot[68]``      243.900  M5
-3          slot 9   ``egr_slot[69]``      246.828  M5
-3          slot 10  ``egr_slot[70]``      249.756  M5
-3          slot 11  ``egr_slot[71]``      252.684  M5
-3          slot 12  ``egr_slot[72]``      255.612  M5
-3          slot 13  ``egr_slot[73]``      258.540  M5
-3          slot 14  ``egr_slot[74]``      261.468  M5
-3          slot 15  ``egr_slot[75]``      264.396  M5
-3          slot 16  ``egr_slot[76]``      267.324  M5
-3          slot 17  ``egr_slot[77]``      270.252  M5
-3          slot 18  ``egr_slot[78]``      273.180  M5
-3          slot 19  ``egr_slot[79]``      276.108  M5
-3          mark     ``egr_mark[3]``       279.036  M5
-3          row 0    ``egr_row0[3]``       281.964  M5
-4          slot 0   ``egr_slot[80]``      296.796  M5
-4          slot 1   ``egr_slot[81]``      299.724  M5
-4          slot 2   ``egr_slot[82]``      302.652  M5
-4          slot 3   ``egr_slot[83]``      305.580  M5
-4          slot 4   ``egr_slot[84]``      308.508  M5
-4          slot 5   ``egr_slot[85]``      311.436  M5
-4          slot 6   ``egr_slot[86]``      314.364  M5
-4          slot 7   ``egr_slot[87]``      317.292  M5
-4          slot 8   ``egr_slot[88]``      320.220  M5
-4          slot 9   ``egr_slot[89]``      323.148  M5
-4          slot 10  ``egr_slot[90]``      326.076  M5
-4          slot 11  ``egr_slot[91]``      329.004  M5
-4          slot 12  ``egr_slot[92]``      331.932  M5
-4          slot 13  ``egr_slot[93]``      334.860  M5
-4          slot 14  ``egr_slot[94]``      337.788  M5
-4          slot 15  ``egr_slot[95]``      340.716  M5
-4          slot 16  ``egr_slot[96]``      343.644  M5
-4          slot 17  ``egr_slot[97]``      346.572  M5
-4          slot 18  ``egr_slot[98]``      349.500  M5
-4          slot 19  ``egr_slot[99]``      352.428  M5
-4          mark     ``egr_mark[4]``       355.356  M5
-4          row 0    ``egr_row0[4]``       358.284  M5
-5          slot 0   ``egr_slot[100]``     361.212  M5
-5          slot 1   ``egr_slot[101]``     364.140  M5
-5          slot 2   ``egr_slot[102]``     367.068  M5
-5          slot 3   ``egr_slot[103]``     369.996  M5
-5          slot 4   ``egr_slot[104]``     372.924  M5
-5          slot 5   ``egr_slot[105]``     375.852  M5
-5          slot 6   ``egr_slot[106]``     378.780  M5
-5          slot 7   ``egr_slot[107]``     381.708  M5
-5          slot 8   ``egr_slot[108]``     384.636  M5
-5          slot 9   ``egr_slot[109]``     387.564  M5
-5          slot 10  ``egr_slot[110]``     390.492  M5
-5          slot 11  ``egr_slot[111]``     393.420  M5
-5          slot 12  ``egr_slot[112]``     396.348  M5
-5          slot 13  ``egr_slot[113]``     399.276  M5
-5          slot 14  ``egr_slot[114]``     402.204  M5
-5          slot 15  ``egr_slot[115]``     405.132  M5
-5          slot 16  ``egr_slot[116]``     408.060  M5
-5          slot 17  ``egr_slot[117]``     410.988  M5
-5          slot 18  ``egr_slot[118]``     413.916  M5
-5          slot 19  ``egr_slot[119]``     416.844  M5
-5          mark     ``egr_mark[5]``       419.772  M5
-5          row 0    ``egr_row0[5]``       422.700  M5
-6          slot 0   ``egr_slot[120]``     437.532  M5
-6          slot 1   ``egr_slot[121]``     440.460  M5
-6          slot 2   ``egr_slot[122]``     443.388  M5
-6          slot 3   ``egr_slot[123]``     446.316  M5
-6          slot 4   ``egr_slot[124]``     449.244  M5
-6          slot 5   ``egr_slot[125]``     452.172  M5
-6          slot 6   ``egr_slot[126]``     455.100  M5
-6          slot 7   ``egr_slot[127]``     458.028  M5
-6          slot 8   ``egr_slot[128]``     460.956  M5
-6          slot 9   ``egr_slot[129]``     463.884  M5
-6          slot 10  ``egr_slot[130]``     466.812  M5
-6          slot 11  ``egr_slot[131]``     469.740  M5
-6          slot 12  ``egr_slot[132]``     472.668  M5
-6          slot 13  ``egr_slot[133]``     475.596  M5
-6          slot 14  ``egr_slot[134]``     478.524  M5
-6          slot 15  ``egr_slot[135]``     481.452  M5
-6          slot 16  ``egr_slot[136]``     484.380  M5
-6          slot 17  ``egr_slot[137]``     487.308  M5
-6          slot 18  ``egr_slot[138]``     490.236  M5
-6          slot 19  ``egr_slot[139]``     493.164  M5
-6          mark     ``egr_mark[6]``       496.092  M5
-6          row 0    ``egr_row0[6]``       499.020  M5
-7          slot 0   ``egr_slot[140]``     501.948  M5
-7          slot 1   ``egr_slot[141]``     504.876  M5
-7          slot 2   ``egr_slot[142]``     507.804  M5
-7          slot 3   ``egr_slot[143]``     510.732  M5
-7          slot 4   ``egr_slot[144]``     513.660  M5
-7          slot 5   ``egr_slot[145]``     516.588  M5
-7          slot 6   ``egr_slot[146]``     519.516  M5
-7          slot 7   ``egr_slot[147]``     522.444  M5
-7          slot 8   ``egr_slot[148]``     525.372  M5
-7          slot 9   ``egr_slot[149]``     528.300  M5
-7          slot 10  ``egr_slot[150]``     531.228  M5
-7          slot 11  ``egr_slot[151]``     534.156  M5
-7          slot 12  ``egr_slot[152]``     537.084  M5
-7          slot 13  ``egr_slot[153]``     540.012  M5
-7          slot 14  ``egr_slot[154]``     542.940  M5
-7          slot 15  ``egr_slot[155]``     545.868  M5
-7          slot 16  ``egr_slot[156]``     548.796  M5
-7          slot 17  ``egr_slot[157]``     551.724  M5
-7          slot 18  ``egr_slot[158]``     554.652  M5
-7          slot 19  ``egr_slot[159]``     557.580  M5
-7          mark     ``egr_mark[7]``       560.508  M5
-7          row 0    ``egr_row0[7]``       563.436  M5
+2          slot 0   ``egr_slot[40]``      156.204  M5
+2          slot 1   ``egr_slot[41]``      159.132  M5
+2          slot 2   ``egr_slot[42]``      162.060  M5
+2          slot 3   ``egr_slot[43]``      164.988  M5
+2          slot 4   ``egr_slot[44]``      167.916  M5
+2          slot 5   ``egr_slot[45]``      170.844  M5
+2          slot 6   ``egr_slot[46]``      173.772  M5
+2          slot 7   ``egr_slot[47]``      176.700  M5
+2          slot 8   ``egr_slot[48]``      179.628  M5
+2          slot 9   ``egr_slot[49]``      182.556  M5
+2          slot 10  ``egr_slot[50]``      185.484  M5
+2          slot 11  ``egr_slot[51]``      188.412  M5
+2          slot 12  ``egr_slot[52]``      191.340  M5
+2          slot 13  ``egr_slot[53]``      194.268  M5
+2          slot 14  ``egr_slot[54]``      197.196  M5
+2          slot 15  ``egr_slot[55]``      200.124  M5
+2          slot 16  ``egr_slot[56]``      203.052  M5
+2          slot 17  ``egr_slot[57]``      205.980  M5
+2          slot 18  ``egr_slot[58]``      208.908  M5
+2          slot 19  ``egr_slot[59]``      211.836  M5
+2          mark     ``egr_mark[2]``       214.764  M5
+2          row 0    ``egr_row0[2]``       217.692  M5
+3          slot 0   ``egr_slot[60]``      220.620  M5
+3          slot 1   ``egr_slot[61]``      223.548  M5
+3          slot 2   ``egr_slot[62]``      226.476  M5
+3          slot 3   ``egr_slot[63]``      229.404  M5
+3          slot 4   ``egr_slot[64]``      232.332  M5
+3          slot 5   ``egr_slot[65]``      235.260  M5
+3          slot 6   ``egr_slot[66]``      238.188  M5
+3          slot 7   ``egr_slot[67]``      241.116  M5
+3          slot 8   ``egr_slot[68]``      244.044  M5
+3          slot 9   ``egr_slot[69]``      246.972  M5
+3          slot 10  ``egr_slot[70]``      249.900  M5
+3          slot 11  ``egr_slot[71]``      252.828  M5
+3          slot 12  ``egr_slot[72]``      255.756  M5
+3          slot 13  ``egr_slot[73]``      258.684  M5
+3          slot 14  ``egr_slot[74]``      261.612  M5
+3          slot 15  ``egr_slot[75]``      264.540  M5
+3          slot 16  ``egr_slot[76]``      267.468  M5
+3          slot 17  ``egr_slot[77]``      270.396  M5
+3          slot 18  ``egr_slot[78]``      273.324  M5
+3          slot 19  ``egr_slot[79]``      276.252  M5
+3          mark     ``egr_mark[3]``       279.180  M5
+3          row 0    ``egr_row0[3]``       282.108  M5
+4          slot 0   ``egr_slot[80]``      297.036  M5
+4          slot 1   ``egr_slot[81]``      299.964  M5
+4          slot 2   ``egr_slot[82]``      302.892  M5
+4          slot 3   ``egr_slot[83]``      305.820  M5
+4          slot 4   ``egr_slot[84]``      308.748  M5
+4          slot 5   ``egr_slot[85]``      311.676  M5
+4          slot 6   ``egr_slot[86]``      314.604  M5
+4          slot 7   ``egr_slot[87]``      317.532  M5
+4          slot 8   ``egr_slot[88]``      320.460  M5
+4          slot 9   ``egr_slot[89]``      323.388  M5
+4          slot 10  ``egr_slot[90]``      326.316  M5
+4          slot 11  ``egr_slot[91]``      329.244  M5
+4          slot 12  ``egr_slot[92]``      332.172  M5
+4          slot 13  ``egr_slot[93]``      335.100  M5
+4          slot 14  ``egr_slot[94]``      338.028  M5
+4          slot 15  ``egr_slot[95]``      340.956  M5
+4          slot 16  ``egr_slot[96]``      343.884  M5
+4          slot 17  ``egr_slot[97]``      346.812  M5
+4          slot 18  ``egr_slot[98]``      349.740  M5
+4          slot 19  ``egr_slot[99]``      352.668  M5
+4          mark     ``egr_mark[4]``       355.596  M5
+4          row 0    ``egr_row0[4]``       358.524  M5
+5          slot 0   ``egr_slot[100]``     361.452  M5
+5          slot 1   ``egr_slot[101]``     364.380  M5
+5          slot 2   ``egr_slot[102]``     367.308  M5
+5          slot 3   ``egr_slot[103]``     370.236  M5
+5          slot 4   ``egr_slot[104]``     373.164  M5
+5          slot 5   ``egr_slot[105]``     376.092  M5
+5          slot 6   ``egr_slot[106]``     379.020  M5
+5          slot 7   ``egr_slot[107]``     381.948  M5
+5          slot 8   ``egr_slot[108]``     384.876  M5
+5          slot 9   ``egr_slot[109]``     387.804  M5
+5          slot 10  ``egr_slot[110]``     390.732  M5
+5          slot 11  ``egr_slot[111]``     393.660  M5
+5          slot 12  ``egr_slot[112]``     396.588  M5
+5          slot 13  ``egr_slot[113]``     399.516  M5
+5          slot 14  ``egr_slot[114]``     402.444  M5
+5          slot 15  ``egr_slot[115]``     405.372  M5
+5          slot 16  ``egr_slot[116]``     408.300  M5
+5          slot 17  ``egr_slot[117]``     411.228  M5
+5          slot 18  ``egr_slot[118]``     414.156  M5
+5          slot 19  ``egr_slot[119]``     417.084  M5
+5          mark     ``egr_mark[5]``       420.012  M5
+5          row 0    ``egr_row0[5]``       422.940  M5
+6          slot 0   ``egr_slot[120]``     437.868  M5
+6          slot 1   ``egr_slot[121]``     440.796  M5
+6          slot 2   ``egr_slot[122]``     443.724  M5
+6          slot 3   ``egr_slot[123]``     446.652  M5
+6          slot 4   ``egr_slot[124]``     449.580  M5
+6          slot 5   ``egr_slot[125]``     452.508  M5
+6          slot 6   ``egr_slot[126]``     455.436  M5
+6          slot 7   ``egr_slot[127]``     458.364  M5
+6          slot 8   ``egr_slot[128]``     461.292  M5
+6          slot 9   ``egr_slot[129]``     464.220  M5
+6          slot 10  ``egr_slot[130]``     467.148  M5
+6          slot 11  ``egr_slot[131]``     470.076  M5
+6          slot 12  ``egr_slot[132]``     473.004  M5
+6          slot 13  ``egr_slot[133]``     475.932  M5
+6          slot 14  ``egr_slot[134]``     478.860  M5
+6          slot 15  ``egr_slot[135]``     481.788  M5
+6          slot 16  ``egr_slot[136]``     484.716  M5
+6          slot 17  ``egr_slot[137]``     487.644  M5
+6          slot 18  ``egr_slot[138]``     490.572  M5
+6          slot 19  ``egr_slot[139]``     493.500  M5
+6          mark     ``egr_mark[6]``       496.428  M5
+6          row 0    ``egr_row0[6]``       499.356  M5
+7          slot 0   ``egr_slot[140]``     502.284  M5
+7          slot 1   ``egr_slot[141]``     505.212  M5
+7          slot 2   ``egr_slot[142]``     508.140  M5
+7          slot 3   ``egr_slot[143]``     511.068  M5
+7          slot 4   ``egr_slot[144]``     513.996  M5
+7          slot 5   ``egr_slot[145]``     516.924  M5
+7          slot 6   ``egr_slot[146]``     519.852  M5
+7          slot 7   ``egr_slot[147]``     522.780  M5
+7          slot 8   ``egr_slot[148]``     525.708  M5
+7          slot 9   ``egr_slot[149]``     528.636  M5
+7          slot 10  ``egr_slot[150]``     531.564  M5
+7          slot 11  ``egr_slot[151]``     534.492  M5
+7          slot 12  ``egr_slot[152]``     537.420  M5
+7          slot 13  ``egr_slot[153]``     540.348  M5
+7          slot 14  ``egr_slot[154]``     543.276  M5
+7          slot 15  ``egr_slot[155]``     546.204  M5
+7          slot 16  ``egr_slot[156]``     549.132  M5
+7          slot 17  ``egr_slot[157]``     552.060  M5
+7          slot 18  ``egr_slot[158]``     554.988  M5
+7          slot 19  ``egr_slot[159]``     557.916  M5
+7          mark     ``egr_mark[7]``       560.844  M5
+7          row 0    ``egr_row0[7]``       563.772  M5
 =========  =======  ===================  ========  =====
 
 .. end serializer pin table
