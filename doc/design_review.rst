@@ -11,7 +11,7 @@ Leedsichthys-ILV design review
 
 The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Rows R1 to R7 are the faults found in the plan before design work.
-Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I23
+Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I25
 are faults found in the implementation runs. Rows V1 to V10 come from two
 independent readings of the changed floorplan, clocking and power sections
 of the specification before run T5, and rows V11 to V16 from one reading of
@@ -263,6 +263,25 @@ Table 1. Review findings
 |      | fF) went unread, and hold at FF read -32.8   |          | reads -12.0 ps on 14 endpoints, as the   |                                    |
 |      | ps on 59 endpoints.                          |          | top's sign-off does, with no driver left |                                    |
 |      |                                              |          | unannotated.                             |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I24  | The tree stage balances the top's groups and | serious  | Open. The tree stage's estimate of the   | Run R3 (make flat-timing of commit |
+|      | the partitions' pins on placement estimates. |          | top's clock nets, or the lead that it    | 6c4486d).                          |
+|      | After routing, the top's registers came      |          | gives the partition branches, has to be  |                                    |
+|      | about 56 ps earlier on average than the      |          | set against the routed wires; no run has |                                    |
+|      | partitions' (flat timing at SS: top 554.8 to |          | made that change.                        |                                    |
+|      | 602.1 ps, copy means 600.9 to 637.8 ps), so  |          |                                          |                                    |
+|      | the hierarchy skew read 116.0 ps against 100 |          |                                          |                                    |
+|      | ps, where the tree stage had the groups      |          |                                          |                                    |
+|      | within 653.2 to 689.7 ps.                    |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I25  | The ECO stage times hold with the slow,      | moderate | Open. The cause of the difference is not | Run R3 (sign-off slack check).     |
+|      | typical and fast corners loaded in one       |          | traced; the stage would need the sign-   |                                    |
+|      | session. In run R3 it read no endpoint under |          | off's single-corner timing, or a margin  |                                    |
+|      | +2.24 ps after its round, while the sign-    |          | at port paths.                           |                                    |
+|      | off, one corner at a time, found -2.4 ps at  |          |                                          |                                    |
+|      | FF at scan_in[0] into partition 0's scan     |          |                                          |                                    |
+|      | input, a port path whose budget counts from  |          |                                          |                                    |
+|      | the register nearest the mean arrival.       |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V1   | Review of the floorplan and clocking         | serious  | The budget (specification, section 8.2,  | Run T5, flat timing of the routed  |
 |      | sections before run T5. The hierarchy-skew   |          | table 10) counts the move at both ends   | top (hierarchy skew) and the sign- |

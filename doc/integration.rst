@@ -556,31 +556,30 @@ registers to each output, with every port delay 0 from its clock at the pin,
 the ports undriven and no derate on either side, the view side reading the
 view for setup and the early view for hold. The tolerance is 10 ps
 on each port's setup and hold slack. Table 10 gives the largest differences
-(view slack less flat slack) on the R1 database, where the check fails.
+(view slack less flat slack) on the databases of run R3, where the check
+passes.
 
-Table 10. Top view against flat timing, run R1 (ps)
+Table 10. Top views against flat timing, run R3 (ps)
 
 ==================================  ===========  ===========  ===========  ===========
 Ports                               Setup, slow  Hold, slow   Setup, fast  Hold, fast
 ==================================  ===========  ===========  ===========  ===========
-``ing_*`` inputs, ``ahb_*`` inputs  -2.5         +2.7         -1.4         +1.4
+``ing_*`` inputs, ``ahb_*`` inputs  +4.6         -4.2         +2.1         -2.0
 other than ``ahb_wdata``
-``ahb_wdata``                       -15.0        +16.6        -7.8         +8.0
-``rst_ahb_n``                       -8.3         +8.3         -4.4         +4.3
-``egr_*``                           +2.3         +19.1        +2.1         +9.9
-``ing_credit``, ``ing_active``      +0.7         +46.3        +0.6         +28.3
-``ahb_rdata``                       +5.8         +519.1       +7.6         +294.0
-other ``ahb_*`` outputs             +0.4         +20.1        +0.4         +8.8
+``ahb_wdata``                       +7.0         -7.6         +2.1         -1.8
+``rst_ahb_n``                       +4.4         -4.1         +1.9         -1.9
+``egr_*``                           +2.4         -2.1         +2.0         -1.9
+``ing_credit``, ``ing_active``      +0.5         -0.5         +0.5         -0.5
+``ahb_rdata``                       +3.8         -4.0         +4.9         -5.0
+other ``ahb_*`` outputs             +0.8         -0.8         +0.7         -0.7
 ==================================  ===========  ===========  ===========  ===========
 
-Setup agrees within 10 ps except at ``ahb_wdata``, where the view is
-pessimistic. Hold is optimistic in the view at every output and at
-``ahb_wdata``, because write_timing_model characterizes each arc from the
-latest arrivals, while hold depends on the earliest. At ``ahb_rdata`` the
-earliest path is over 500 ps shorter than the latest at the slow corner.
-Until a view meets the tolerance, hold at the block's outputs must be timed
-from the netlists and SPEF, as the project's flat timing does, or with the
-margins of table 10.
+With every port undriven in the view, the views are slightly optimistic for
+setup and pessimistic for hold at the inputs, by up to 7.6 ps at
+``ahb_wdata`` at the slow corner, since the chip's driver then charges the
+view's pin capacitance with an ideal ramp behind it. The early views carry
+each output's earliest path, which in run R3 lay up to 521.0 ps before the
+latest at the slow corner and 314.9 ps at the fast corner.
 
 The figures that rest on the typical-only SRAM views are estimates: power
 and current (table 6), IR drop (table 7), and the slack of paths to and from

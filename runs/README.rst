@@ -34,13 +34,17 @@ R1    fccd14b  ilv_channel  routed, GDS        +44.0     0         +2.8      0  
 R1    fccd14b  ilv_top      routed, GDS        +15.9     0         -16.6     0         0      140,139
 R2    fba42fb  ilv_channel  routed, GDS        +44.0     0         +2.8      0         0      10,194
 R2    fba42fb  ilv_top      ECO, GDS           +12.3     0         -12.0     0         0      140,139
+R3    70dceda  ilv_channel  routed, GDS        +44.0     0         +2.8      0         0      10,194
+R3    70dceda  ilv_top      ECO, GDS           +37.3     0         -2.4      0         0      140,139
 ====  =======  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).
 The T6 row gives trial T6a, with its slacks at global routing and its
 router's violations. R1 is the release run from a clean checkout. R2 is the
 ECO stage and the stages after it on R1's databases (``r2.rst``); its DRC
-column gives the ECO reroute's router violations.
+column gives the ECO reroute's router violations. R3 is a clean-checkout
+run with the gate feeds in the top's tree (``r3.rst``), which also records
+trial s8, the tree stage and global routing on R1's placement.
 The bench figures come from the sign-off command's runs on RTL, given in
 section 2.
 

@@ -11,21 +11,21 @@ accumulated bits to 16-ary PPM symbols, delays them in a 128-row convolutional
 channel interleaver held in four delay-line SRAMs, and sends 20 slots a cycle
 (22 Gslot/s) to its serializer.
 
-![ilv_top after detailed routing (run R1): eight partitions in two rows, the north strip with the ingress, FIFOs and AHB-Lite block, the south strip with the egress registers, clock pockets in the row channel, PLL keep-out at the south-east corner](runs/ilv_top_routed.png)
+![ilv_top after the ECO stage (run R3): eight partitions in two rows, the north strip with the ingress, FIFOs and AHB-Lite block, the south strip with the egress registers, clock pockets in the row channel, PLL keep-out at the south-east corner](runs/ilv_top_routed.png)
 
-The design is **not signed off**. Release 1.0 is commit fccd14b, built
-and judged from a clean checkout in run R1 (`runs/r1.rst`). The partition
-`ilv_channel` passes the sign-off command there (`SIGNOFF PASS`, and again
-with its release bars) and again in run R2. The top `ilv_top` is not signed
-off. Run R2 (`runs/r2.rst`) added the ECO stage on R1's databases: it
-repairs slew, clock-branch delay and hold on extracted wires and routes
-its changes with no router violation. The top now meets hold at SS and TT
-and misses it at FF by 12.0 ps on 14 endpoints (R1: 16.6 ps on 191), has
-no signal pin over its slew limit (R1: 70), and still passes routing, LVS,
-setup, clocks and IR; 8 clock pins at the west end of the north tree's
-root net stay over the slew limit (352.1 ps at SS), which the stage's wider
-wires made worse. Every miss is listed in `signoff/pending` with its figure and
-cause.
+The design is **not signed off**. Run R3 (`runs/r3.rst`) built both levels
+from a clean checkout of commit 70dceda with `make signoff`. The partition
+`ilv_channel` passes the sign-off command (`SIGNOFF PASS`). The top
+`ilv_top` misses by one endpoint: hold at FF is -2.4 ps at `scan_in[0]` into
+partition 0's scan input, in both modes, while setup is met at every corner
+(+37.3 ps at SS), no pin is over its slew limit, and routing, DRC, LVS,
+clocks and IR drop pass. Its run ends `SIGNOFF FAIL`, with slack open and
+two rows failing because the run made them stale: the pending row for the
+slew of the north tree's root net, which no longer fails and is removed,
+and the recorded setup figure, which `--record` has since written anew.
+Flat timing across the hierarchy reads a skew of 116.0 ps at SS against
+100 ps. Every miss is listed in `signoff/pending` with its figure and cause.
+Release 1.0 (commit fccd14b, run R1) is described below.
 
 ## Targets and results
 
@@ -33,41 +33,42 @@ Each figure names the commit it was made from and its run in `runs/`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Throughput per channel | at least 22.0 Gslot/s | 22.002 Gslot/s (lowest channel) | fccd14b, R1 |
-| Testbench on RTL | every run passes | 16 of 16 runs | fccd14b, R1 |
-| Line and branch coverage, top | 90% | 100% and 99.6% | bc335bc, F4 |
-| Line and branch coverage, partition | 90% | 100% and 100% | 95efb30, P4 |
-| Mutants caught, top | | 29 of 30, 19 of 20 in control | bc335bc, F4 |
-| Mutants caught, partition | | 27 of 30, 19 of 20 in control; the survivors are equivalent after reset | 95efb30, P4 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, and with the release bars (R1); SIGNOFF PASS, 29 checks (R2) | fccd14b, R1; fba42fb, R2 |
-| Partition die area | at most 11,291 um2 | 11,291 um2 (130.68 x 86.40 um) | fccd14b, R1 |
-| Partition setup slack, SS, routed | at least 0 | +44.0 ps | fccd14b, R1 |
-| Partition hold slack, FF, routed | at least 0 | +2.8 ps | fccd14b, R1 |
-| Partition clock skew | at most 80 ps | 58.5 ps (P5); 58.4 ps in each copy in flat timing of the top | 06a03e7, P5; fccd14b, R1 |
-| Partition clock slew at TT | at most 60 ps | 26.5 ps | 06a03e7, P5 |
-| Partition IR drop | at most 1.5% | 0.84% | 06a03e7, P5 |
-| Partition DRC, router violations | 0 | 0, 0 | fccd14b, R1 |
-| Partition utilization, routed | 53% | 53.39% (core 124.20 x 82.08 um) | fccd14b, R1 |
-| Partition clock layers above the leaf level | M5 and M6 only | 14 entries, 5.061 um on M3 and M4 (open) | fccd14b, R1 |
-| Top sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 27 checks pass; slack (hold at FF) and electrical (8 clock pins) are open | fba42fb, R2 |
-| Top die area | at most 142,000 um2 | 141,995 um2 (639.792 x 221.94 um) | fccd14b, R1 |
-| Top setup slack at SS, routed | at least 0 | +12.3 ps (R1: +15.9 ps, T5: -158.1 ps) | fba42fb, R2 |
-| Top hold slack at FF, routed | at least 0 | -12.0 ps, 14 endpoints; met at SS and TT (R1: -16.6 ps, 191; T5: -165.9 ps, 2,210) (open) | fba42fb, R2 |
-| Top signal slew | at most 320 ps | 8 pins over, the clock-gate drivers on the north tree's root net, 352.1 ps at SS, 362.3 ps at FF; no other pin (R1: 70 pins at SS, 452.7 ps) (open) | fba42fb, R2 |
-| Top static IR drop | at most 1.5% a rail | 1.39% on VDD, 1.48% on VSS | fba42fb, R2 |
-| Top clock port skew, clk_core | at most 45.5 ps | 33.4 ps at SS (R1: 22.8 ps, T5: 71.0 ps) | fba42fb, R2 |
-| Top clock port skew, clk_ahb | at most 125 ps | 113.0 ps at SS (R1: 112.8 ps, T5: 132.3 ps) | fba42fb, R2 |
-| Top clock slew at TT | at most 60 ps | 45.0 ps (R1: 44.8 ps, T5: 88.0 ps) | fba42fb, R2 |
-| Top router violations | 0 | 0 after the route (R1) and after the ECO stage's reroute (R2) (T5: 391) | fccd14b, R1; fba42fb, R2 |
-| Top DRC | no class beyond a stock block's | 0 judged markers, on 295 of 1,472 windows that the deck samples (T5: 103) | fccd14b, R1; fba42fb, R2 |
-| Top LVS | clean | 0 shorts, 0 opens (T5: 28 shorts) | fccd14b, R1; fba42fb, R2 |
-| Hierarchy skew, flat timing | at most 100 ps | 96.5 ps at SS, 69.3 ps at FF (R1: 94.6 ps, T5: 147.6 ps) | fba42fb, R2 |
-| Flat timing of the hierarchy | setup and hold met | setup met, hold met at SS in func, -32.8 ps at FF in func, -48.5 ps at SS in shift (open) | fba42fb, R2 |
-| Top clock layers above the leaf level | M6 and M7 only | 1,960.2 um off M6 and M7 on 158 nets (R1: 1,938.7 um) (open) | fba42fb, R2 |
-| Crossing nets on M7 over the partitions | every crossing | 238 of 375 (R1: 236, T5: 59) (open) | fba42fb, R2 |
-| Free M7 tracks, PLL keep-out, channels, SLVT, padding | zero exceptions | all met | fba42fb, R2 |
-| Scan shift through every chain | every flop | 17,650 of 17,650 flops | fba42fb, R2 |
-| Top global-route overflow | 0 | 0 | fccd14b, R1 |
+| Throughput per channel | at least 22.0 Gslot/s | 22.002 Gslot/s (lowest channel) | 70dceda, R3 |
+| Testbench on RTL | every run passes | 16 of 16 runs | 70dceda, R3 |
+| Line and branch coverage, top | 90% | 100% and 99.6% | 70dceda, R3 |
+| Line and branch coverage, partition | 90% | 100% and 100% | 70dceda, R3 |
+| Mutants caught, top | | 29 of 30, 19 of 20 in control | 70dceda, R3 |
+| Mutants caught, partition | | 27 of 30, 19 of 20 in control; the survivors are equivalent after reset | 70dceda, R3 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 70dceda, R3 |
+| Partition die area | at most 11,291 um2 | 11,291 um2 (130.68 x 86.40 um) | 70dceda, R3 |
+| Partition setup slack, SS, routed | at least 0 | +44.0 ps | 70dceda, R3 |
+| Partition hold slack, FF, routed | at least 0 | +2.8 ps | 70dceda, R3 |
+| Partition clock skew | at most 80 ps | 58.6 ps in each copy in flat timing of the top at SS (58.5 ps alone, P5) | 6c4486d on R3's databases |
+| Partition clock slew at TT | at most 60 ps | 26.5 ps | 70dceda, R3 |
+| Partition IR drop | at most 1.5% | 0.72% on VDD, 0.84% on VSS | 70dceda, R3 |
+| Partition DRC, router violations | 0 | 0, 0 | 70dceda, R3 |
+| Partition utilization, routed | 53% | 53.39% (core 124.20 x 82.08 um) | 70dceda, R3 |
+| Partition clock layers above the leaf level | M5 and M6 only | 14 entries, 5.061 um on M3 and M4 (open) | 70dceda, R3 |
+| Top sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 checks pass; slack open (one hold endpoint at FF); electrical and record failed on a stale pending row and a stale recorded figure | 70dceda, R3 |
+| Top die area | at most 142,000 um2 | 141,995 um2 (639.792 x 221.94 um) | 70dceda, R3 |
+| Top setup slack at SS, routed | at least 0 | +37.3 ps (R2: +12.3 ps, T5: -158.1 ps) | 70dceda, R3 |
+| Top hold slack at FF, routed | at least 0 | -2.4 ps on 1 endpoint, `scan_in[0]` to `u_channel_0/scan_in[0]`; met at SS (+6.2 ps) and TT (+8.0 ps) (R2: -12.0 ps, 14; T5: -165.9 ps, 2,210) (open) | 70dceda, R3 |
+| Top signal slew | at most 320 ps | 0 pins over, worst 310.5 ps at SS (R2: 8 clock pins, 352.1 ps) | 70dceda, R3 |
+| Top static IR drop | at most 1.5% a rail | 1.39% on VDD, 1.48% on VSS | 70dceda, R3 |
+| Top clock port skew, clk_core | at most 45.5 ps | 21.2 ps at SS (R2: 33.4 ps, T5: 71.0 ps) | 70dceda, R3 |
+| Top clock port skew, clk_ahb | at most 125 ps | 117.3 ps at SS (R2: 113.0 ps, T5: 132.3 ps) | 70dceda, R3 |
+| Top clock slew at TT | at most 60 ps | 57.1 ps (R2: 45.0 ps, T5: 88.0 ps) | 70dceda, R3 |
+| Top router violations | 0 | 0 after the route and after the ECO stage's reroute (T5: 391) | 70dceda, R3 |
+| Top DRC | no class beyond a stock block's | 0 judged markers, on 295 of 1,472 windows that the deck samples (T5: 103) | 70dceda, R3 |
+| Top LVS | clean | 0 shorts, 0 opens (T5: 28 shorts) | 70dceda, R3 |
+| Hierarchy skew, flat timing | at most 100 ps | 116.0 ps at SS, 84.5 ps at FF, every crossing net joined (R2 read the same way: 108.8 ps) (open) | 6c4486d on R3's databases |
+| Flat timing of the hierarchy | setup and hold met | setup met (+13.0 ps at SS), hold met at SS, -3.7 ps at FF on 1 endpoint, the path of the top's hold miss (open) | 6c4486d on R3's databases |
+| Top clock layers above the leaf level | M6 and M7 only | 3,084.2 um off M6 and M7 on 189 nets (R2: 1,960.2 um) (open) | 70dceda, R3 |
+| Crossing nets on M7 over the partitions | every crossing | 240 of 375 (R2: 238, T5: 59) (open) | 70dceda, R3 |
+| Free M7 tracks, PLL keep-out, channels, SLVT, padding | zero exceptions | all met | 70dceda, R3 |
+| Scan shift through every chain | every flop | 17,650 of 17,650 flops | 70dceda, R3 |
+| Top global-route overflow | 0 | 0 | 70dceda, R3 |
+| Hand-off views and their checks | every view, checks pass | 29 of 29 views; LEF, serializer order and the top's views against flat timing (within 7.6 ps) pass | f5d3eb8 on R3's databases |
 | Latency L | at most 14 cycles | 13 cycles by construction | specification, section 3 |
 
 The partition was planned at about 21,000 cells, but the full RTL at 128 rows
@@ -118,25 +119,24 @@ the full RTL of both levels, the SymbiYosys proofs of the QPP address
 generators and of the interleaver's address logic for every accepted ROWS, the
 testbench with its throughput figure, coverage and mutants at both levels,
 the partition's full sign-off at its freeze outline, and at the top: the
-freeze outline, the project's own clock structure with port skew and clock
-slew within their bars, the power grid and bumps (IR drop 1.39% and 1.48%),
-setup at every corner, a detailed route, DRC and LVS with no violation, a
-hierarchy skew of 96.5 ps in flat timing, an ECO stage in the chain that
-repairs signal slew and hold on the routed top (run R2), and the hand-off views with the
-integration notes in `doc/integration.rst`.
+freeze outline, the project's own clock structure with the gate feeds of the
+north tree (no pin over its slew limit, port skew and clock slew within their
+bars), the power grid and bumps (IR drop 1.39% and 1.48%), setup at every
+corner, a detailed route, DRC and LVS with no violation, an ECO stage in the
+chain that repaired every slew and hold miss that its own timing saw (run
+R3), the hand-off views with their checks passing and the integration notes
+in `doc/integration.rst`. The scripts that both levels use are in
+`flow/common`, and the move was shown to leave both flows' databases byte for
+byte unchanged.
 
-Open, each with its figure in `signoff/pending`: at the top, hold at FF
-(-12.0 ps on 14 endpoints, a scan path from the status block's snapshot
-registers into FIFO 0) and the slew of 8 clock-gate drivers on the north
-tree's root net, whose fix belongs in the tree stage (design review, row
-I22); flat timing's hold (-32.8 ps at FF in func, -48.5 ps at SS in shift);
-the clock layers above the leaf level at both levels; 137 of 375 crossing
-nets not on M7 over their partition; the top's Liberty views on hold at its
-outputs; the ECO stage's second round, which moved the tree's timing; and
-the serializer pin file, which its generator no longer writes. The scripts
-that both levels share have not been moved into `flow/common`. The causes
-are in `runs/r1.rst`, `runs/r2.rst`, `runs/t6.rst` and Leedsichthys-ILV
-design review, rows I14 to I22.
+Open, each with its figure in `signoff/pending`: at the top, hold at FF on
+one endpoint (-2.4 ps, `scan_in[0]` into partition 0's scan input), which
+the ECO stage's own three-corner timing did not see; the hierarchy skew in
+flat timing (116.0 ps at SS, the top's registers after routing about 56 ps
+earlier on average than the partitions'); the clock layers above the leaf
+level at both levels; and 135 of 375 crossing nets not on M7 over their
+partition. The causes are in `runs/r3.rst`, `runs/r2.rst`, `runs/t6.rst`
+and Leedsichthys-ILV design review, rows I14 to I25.
 
 ## Tools
 
