@@ -261,4 +261,10 @@ therefore had a run with ``--record`` of its own, then the run with
 ``--release``, in the clean checkout. The record runs ended ``SIGNOFF PASS
 ilv_channel: 28 passed`` and ``SIGNOFF FAIL ilv_top (not signed off): 27
 passed; failed: electrical; open: slack``, the same figures as the plain
-runs, and wrote ``runs/signoff.csv``.
+runs, and wrote ``runs/signoff.csv``. The partition's release run then
+ended ``SIGNOFF PASS ilv_channel: 29 passed`` under the release bars.
+The top's release run was stopped to land these records before its
+mutants and DRC checks had run, so it gave no verdict. Of the 25 checks it
+had reported, slack failed (the hold miss, which the release bars do not let
+stand open) and electrical failed on the stale pending row, and the other 23
+passed, routing, LVS, clocks and IR among them.

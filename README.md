@@ -112,6 +112,17 @@ empty HOME and `build/` linked to an empty folder, and ran `make signoff`,
   both levels, 139 crossings not on M7, the top's timing views on hold, the
   ECO stage and the stale serializer pin file, each in `signoff/pending`.
 
+Run R3 repeated the procedure on commit 70dceda after the tree stage's
+gate feeds went in (`runs/r3.rst`). No release was cut from it, since the
+top is not signed off. The partition passes there with and without the
+release bars (`SIGNOFF PASS ilv_channel: 29 passed`). `make handoff` of
+commit f5d3eb8 on R3's databases builds 29 of 29 views (each timing view now
+with an early view beside it for hold) and passes every check (`HANDOFF
+PASS`).
+The top's release run of R3 was stopped before its mutants and DRC checks
+had run, so it gave no verdict; slack had failed there, as an open item
+does under the release bars, and electrical on the stale pending row.
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its vectors,
