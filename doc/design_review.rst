@@ -265,7 +265,7 @@ Table 1. Review findings
 |      |                                              |          | unannotated.                             |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | I24  | The tree stage balances the top's groups and | serious  | Open. The tree stage's estimate of the   | Run R3 (make flat-timing of commit |
-|      | the partitions' pins on placement estimates. |          | top's clock nets, or the lead that it    | 6c4486d).                          |
+|      | the partitions' pins on placement estimates. |          | top's clock nets, or the advance that it | 6c4486d).                          |
 |      | After routing, the top's registers came      |          | gives the partition branches, has to be  |                                    |
 |      | about 56 ps earlier on average than the      |          | set against the routed wires; no run has |                                    |
 |      | partitions' (flat timing at SS: top 554.8 to |          | made that change.                        |                                    |

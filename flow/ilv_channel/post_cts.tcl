@@ -5,10 +5,9 @@
 # The partition's own changes to the tree, which pre_cts.tcl prepared
 if {[info exists ::sram_clock_pins]} {
   set flow_dir [file dirname [info script]]
-  foreach script [list [file join $flow_dir .. common gated_branches.tcl] \
-                       [file join $flow_dir clock_gates.tcl] [file join $flow_dir sram_clocks.tcl]] {
-    source $script
-  }
+  source [file join $flow_dir .. common gated_branches.tcl]
+  source [file join $flow_dir clock_gates.tcl]
+  source [file join $flow_dir sram_clocks.tcl]
 }
 
 # --------------------------------------------------------------------------
