@@ -17,15 +17,8 @@ set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
 # Insertion inside the partition at the slow corner, from its view (ps)
-set stream [open $::env(ILV_CHANNEL_SLOW_LIB)]
-set view   [read $stream]
-close $stream
-foreach side {min max} {
-  set pattern [string cat {timing_type\s*:\s*} $side {_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)}]
-  if {![regexp $pattern $view -> insertion($side)]} {
-    error "clock_balance: no ${side}_clock_tree_path in $::env(ILV_CHANNEL_SLOW_LIB)"
-  }
-}
+source [file join [file dirname [info script]] view_insertion.tcl]
+lassign [view_insertion $::env(ILV_CHANNEL_SLOW_LIB)] insertion(min) insertion(max)
 set inside [expr {($insertion(min) + $insertion(max)) / 2.0}]
 
 # Latest rising arrival at a pin over the loaded corners, in ps

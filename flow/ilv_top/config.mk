@@ -246,6 +246,16 @@ export ILV_ECO_ROUNDS         = 1
 export ILV_ECO_BRANCH_ENDPOINTS = 8
 export ILV_ECO_ROUTE_END_ITERATION = $(DETAILED_ROUTE_END_ITERATION)
 
+# The clock trim ahead of the rounds (eco_trim.tcl) takes the hierarchy
+# skew at SS on the routed wires to 80 ps, which leaves 20 ps of the
+# specification's 100 ps to the wires that the rounds change and to the
+# crossing nets' parasitics that only flat timing joins (3.6 ps at the
+# partition pins in run R3). A branch of the top's tree moves by whole
+# levels whose buffers differ in delay by 8 ps at most at SS (about 3 ps
+# at FF), the skew that the trim may add inside the branch.
+export ILV_ECO_TRIM_SKEW      = 80
+export ILV_ECO_TRIM_LEVEL_SPREAD = 8
+
 # The stage loads the typical corner too, since the sign-off judges hold
 # there as well
 ILV_CHANNEL_TYPICAL_LIB       = $(ILV_CHANNEL_VIEWS)/ilv_channel_typical.lib

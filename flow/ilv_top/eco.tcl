@@ -29,10 +29,21 @@ if {$round eq "finish"} {
 } else {
   set last  [expr {$round - 1}]
 }
-set input [expr {$last == 0 ? "5_route.odb" : "5_4_eco_route_$last.odb"}]
+set input [expr {$last == 0 ? "5_4_trim.odb" : "5_4_eco_route_$last.odb"}]
+# The database and libraries as load_design reads them, without the
+# stage's SDC: the constraints are read once the parasitics are (extract
+# below), since the port budgets count from the register nearest the mean
+# clock arrival on this database's wires. The SDC that the route stage
+# wrote names the register that was nearest after the tree stage; in run
+# R3 that one came 13 ps later than the mean after routing at FF, and the
+# rounds read +10.7 ps of hold at scan_in[0] into partition 0 where the
+# sign-off, which reads the SDC anew, found -2.4 ps (design review, row
+# I25).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $input 5_route.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$input
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(PRE_DETAIL_PLACE_TCL)
 
 set block  [ord::get_db_block]
@@ -74,7 +85,14 @@ proc extract {tag} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  if {!$::constrained} {
+    set ::clock_tree_built 1
+    source $::env(ILV_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set ::constrained 1
+  }
 }
+set constrained 0
 
 # --------------------------------------------------------------------------
 # Reports
@@ -735,5 +753,6 @@ check_placement -verbose
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+# The constraints as read on this database, for the final report
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 close $report

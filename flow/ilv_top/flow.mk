@@ -70,25 +70,33 @@ $(ILV_TOP_GRT_HOLD): $(ILV_TOP_RESULTS)/5_1_grt.odb flow/ilv_top/grt_hold.tcl
 	$(ILV_TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ilv_top/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold run \
 	  || { rm -f $@; exit 1; }
 
-# Detailed route and filler cells, then the ECO stage (eco.tcl), which
-# repairs the last slew and hold misses on extracted parasitics with the
-# typical corner loaded as well and reroutes what it changed, into a
-# database of its own. This platform's fill stage only copies the routed
-# database, so the ECO's database takes its place, and the final report,
-# the GDS and the sign-off read it.
+# Detailed route and filler cells, then the ECO stage: the clock trim
+# (eco_trim.tcl), then eco.tcl, which repairs the last slew and hold misses
+# on extracted parasitics with the typical corner loaded as well and
+# reroutes what it changed, into a database of its own. This platform's
+# fill stage only copies the routed database, so the ECO's database takes
+# its place, and the final report, the GDS and the sign-off read it.
 ILV_TOP_ROUTED          = $(ILV_TOP_RESULTS)/5_route.odb
+ILV_TOP_TRIM            = $(ILV_TOP_RESULTS)/5_4_trim.odb
 ILV_TOP_ECO             = $(ILV_TOP_RESULTS)/5_4_eco.odb
 ILV_TOP_FILL            = $(ILV_TOP_RESULTS)/6_1_fill.odb
 
 ilv_top-route: ilv_top-grt
 	$(ILV_TOP_ORFS) $(CURDIR)/$(ILV_TOP_ROUTED) $(CURDIR)/$(ILV_TOP_RESULTS)/5_route.sdc
 
+# The clock trim against the partitions, at the slow corner alone, on the
+# routed database (eco_trim.tcl); flavour swaps only, so every wire stays
+$(ILV_TOP_TRIM): $(ILV_TOP_ROUTED) flow/ilv_top/eco_trim.tcl flow/ilv_top/eco_extract.tcl
+	$(ILV_TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/ilv_top/eco_trim.tcl \
+	  RUN_LOG_NAME_STEM=5_4_trim run || { rm -f $@; exit 1; }
+	test -f $@
+
 # One OpenROAD session a round, each on the last round's routed database,
 # until a round finds no miss and writes the stage's database, and a last
 # session after the last round where misses are left
 ILV_TOP_ECO_ROUNDS      = $(shell sed -n 's/^export ILV_ECO_ROUNDS *= *//p' $(ILV_TOP_CONFIG))
 
-$(ILV_TOP_ECO): $(ILV_TOP_ROUTED) flow/ilv_top/eco.tcl flow/ilv_top/eco_extract.tcl flow/ilv_top/eco_route.tcl
+$(ILV_TOP_ECO): $(ILV_TOP_TRIM) flow/ilv_top/eco.tcl flow/ilv_top/eco_extract.tcl flow/ilv_top/eco_route.tcl
 	rm -f $@ $(ILV_TOP_RESULTS)/5_4_eco_route_*.odb
 	for round in $$(seq 1 $(ILV_TOP_ECO_ROUNDS)) finish; do \
 	  $(ILV_TOP_ORFS) CORNERS='$$(ILV_ECO_CORNERS)' TYPICAL_LIB_FILES='$$(ILV_ECO_TYPICAL_LIBS)' \
