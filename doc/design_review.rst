@@ -14,9 +14,10 @@ budgets. Rows R1 to R7 are the faults found in the plan before design work.
 Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I25
 are faults found in the implementation runs. Rows V1 to V10 come from two
 independent readings of the changed floorplan, clocking and power sections
-of the specification before run T5, and rows V11 to V16 from one reading of
-the changed clocking section before run R3, each made apart from their
-writing and with only the requirements and those sections at hand. Each fault is listed
+of the specification before run T5, rows V11 to V16 from one reading of
+the changed clocking section before run R3, and rows V17 to V27 from one
+reading of the changed clock budget while run R4 ran, each made apart from
+their writing and with only the requirements and those sections at hand. Each fault is listed
 in table 1 with its failing case, its severity, the fix taken and the test or
 run that covers it. The fixes stand in Leedsichthys-ILV specification and
 Leedsichthys-ILV interface.
@@ -264,24 +265,25 @@ Table 1. Review findings
 |      | ps on 59 endpoints.                          |          | top's sign-off does, with no driver left |                                    |
 |      |                                              |          | unannotated.                             |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I24  | The tree stage balances the top's groups and | serious  | Open. The tree stage's estimate of the   | Run R3 (make flat-timing of commit |
-|      | the partitions' pins on placement estimates. |          | top's clock nets, or the advance that it | 6c4486d).                          |
-|      | After routing, the top's registers came      |          | gives the partition branches, has to be  |                                    |
-|      | about 56 ps earlier on average than the      |          | set against the routed wires; no run has |                                    |
-|      | partitions' (flat timing at SS: top 554.8 to |          | made that change.                        |                                    |
-|      | 602.1 ps, copy means 600.9 to 637.8 ps), so  |          |                                          |                                    |
-|      | the hierarchy skew read 116.0 ps against 100 |          |                                          |                                    |
-|      | ps, where the tree stage had the groups      |          |                                          |                                    |
-|      | within 653.2 to 689.7 ps.                    |          |                                          |                                    |
+| I24  | The tree stage balances the top's groups and | serious  | The ECO stage trims the routed tree at   | Run R4 (make flat-timing: 80.1 ps  |
+|      | the partitions' pins on placement estimates. |          | SS on its extracted wires before its     | at SS, 71.6 ps at FF).             |
+|      | After routing, the top's registers came      |          | first repair (eco_trim.tcl,              |                                    |
+|      | about 56 ps earlier on average than the      |          | specification, section 8.2): LVT clock   |                                    |
+|      | partitions' (flat timing at SS: top 554.8 to |          | buffers take the RVT flavour, by whole   |                                    |
+|      | 602.1 ps, copy means 600.9 to 637.8 ps), so  |          | levels of the top's branches and on the  |                                    |
+|      | the hierarchy skew read 116.0 ps against 100 |          | partition branches, with no cell moved   |                                    |
+|      | ps, where the tree stage had the groups      |          | and no wire changed. The tree stage's    |                                    |
+|      | within 653.2 to 689.7 ps.                    |          | estimates are left as they are.          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| I25  | The ECO stage times hold with the slow,      | moderate | Open. The cause of the difference is not | Run R3 (sign-off slack check).     |
-|      | typical and fast corners loaded in one       |          | traced; the stage would need the sign-   |                                    |
-|      | session. In run R3 it read no endpoint under |          | off's single-corner timing, or a margin  |                                    |
-|      | +2.24 ps after its round, while the sign-    |          | at port paths.                           |                                    |
-|      | off, one corner at a time, found -2.4 ps at  |          |                                          |                                    |
-|      | FF at scan_in[0] into partition 0's scan     |          |                                          |                                    |
-|      | input, a port path whose budget counts from  |          |                                          |                                    |
-|      | the register nearest the mean arrival.       |          |                                          |                                    |
+| I25  | The ECO stage times hold with the slow,      | moderate | Traced: the rounds read the SDC that the | Run R4 (the sign-off's slack       |
+|      | typical and fast corners loaded in one       |          | route stage wrote, which names the       | check: hold +2.3 ps at FF, the     |
+|      | session. In run R3 it read no endpoint under |          | register that was nearest the mean after | port path above the margin).       |
+|      | +2.24 ps after its round, while the sign-    |          | the tree stage, 13 ps later at FF than   |                                    |
+|      | off, one corner at a time, found -2.4 ps at  |          | the one that the sign-off picks on the   |                                    |
+|      | FF at scan_in[0] into partition 0's scan     |          | routed wires, so on R3's final database  |                                    |
+|      | input, a port path whose budget counts from  |          | the path read +10.7 ps against the sign- |                                    |
+|      | the register nearest the mean arrival.       |          | off's -2.4 ps. The rounds now read the   |                                    |
+|      |                                              |          | project SDC after their extraction.      |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V1   | Review of the floorplan and clocking         | serious  | The budget (specification, section 8.2,  | Run T5, flat timing of the routed  |
 |      | sections before run T5. The hierarchy-skew   |          | table 10) counts the move at both ends   | top (hierarchy skew) and the sign- |
@@ -386,5 +388,77 @@ Table 1. Review findings
 |      | load was not listed, and no reason was given |          | trunk entry lists the branch, and the    |                                    |
 |      | for moving the north partition branch.       |          | reason (27 ps late at the tree stage in  |                                    |
 |      |                                              |          | trial s8) is given.                      |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V17  | Review of the changed clocking section (the  | serious  | The stage's bound was already the latest | Run R4 (trim log).                 |
+|      | trim after routing), read while run R4 ran.  |          | end, and the text said otherwise. A pin  |                                    |
+|      | A partition pin was said to move only up to  |          | now moves while its registers' latest    |                                    |
+|      | the latest pin's arrival, so with a top      |          | arrival stays within the hierarchy's     |                                    |
+|      | branch at the latest end and every pin       |          | latest end, as the text says.            |                                    |
+|      | early, no pin would move (north registers    |          |                                          |                                    |
+|      | 700 to 760 ps, copies 640 to 707 ps).        |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V18  | The port skew was said to move by no more    | serious  | The claim is gone. The trim does not     | Run R4, the sign-off's clocks      |
+|      | than a level's spread, but the north and     |          | judge port skew; the sign-off's clocks   | check.                             |
+|      | south branches, which hold the ingress and   |          | check does. In R4 the north branch moved |                                    |
+|      | the egress port registers, move by different |          | by 35.9 ps and the south by 20.1 ps at   |                                    |
+|      | amounts.                                     |          | SS.                                      |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V19  | A level was every buffer at one depth, which | serious  | A level is a set of buffers that every   | Run R4 (three levels of the north  |
+|      | in a tree of unequal depth is no cut of the  |          | path from the branch's root to its       | branch, three of the south).       |
+|      | branch, so a level could delay part of it by |          | registers crosses once, built from the   |                                    |
+|      | a whole step.                                |          | root down while every buffer of it       |                                    |
+|      |                                              |          | drives buffers only, as the stage builds |                                    |
+|      |                                              |          | it.                                      |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V20  | The 8 ps bound holds a level at a time, and  | moderate | The text says that they add. No bound on | Run R4.                            |
+|      | the spreads of several levels add (three at  |          | the sum is set (open); in R4 the north   |                                    |
+|      | 8 ps would give 24 ps).                      |          | branch took levels that spread 0, 5.7    |                                    |
+|      |                                              |          | and 3.7 ps. The sign-off's slack and     |                                    |
+|      |                                              |          | clocks checks judge the result.          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V21  | No stop rule or fallback was given, and a    | serious  | The text gives the stop rules (target    | Run R4 (82.0 ps by the stage's     |
+|      | target out of reach would pass unseen.       |          | met, a pass that takes no buffer, three  | model), make flat-timing.          |
+|      |                                              |          | passes) and says that the stage reports  |                                    |
+|      |                                              |          | what it reached. Flat timing after the   |                                    |
+|      |                                              |          | last round judges the limit and fails    |                                    |
+|      |                                              |          | above it.                                |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V22  | The RVT flavour drives more weakly and could | moderate | On R3's routed top the worst clock slew  | Run R4, the sign-off's clocks      |
+|      | break the clock slew limit, and a slower     |          | at TT, at clk_ahb registers, was 57.1 ps | check, make flat-timing.           |
+|      | edge at a partition pin changes the copy's   |          | before and after the trim. The stage     |                                    |
+|      | insertion.                                   |          | does not check slew; the sign-off's      |                                    |
+|      |                                              |          | clocks check does. The insertion's       |                                    |
+|      |                                              |          | change with the pin slew is not          |                                    |
+|      |                                              |          | modelled, and flat timing measures it.   |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V23  | Setup and the port budgets were not          | moderate | The port budgets count from the top's    | Run R4, the sign-off's slack       |
+|      | considered, and the hold change at FF was    |          | mean arrival and follow the trim, since  | check.                             |
+|      | given as a few picoseconds.                  |          | the ECO rounds read the SDC again. The   |                                    |
+|      |                                              |          | text gives 35.9 ps at SS and about 12 ps |                                    |
+|      |                                              |          | at FF for the north branch. Setup across |                                    |
+|      |                                              |          | the hierarchy fell from 44.6 to 31.8 ps  |                                    |
+|      |                                              |          | at SS on R3's routed top before the      |                                    |
+|      |                                              |          | rounds.                                  |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V24  | The 20 ps reserve was tied to no check after | moderate | Flat timing after the last round judges  | Run R4, make flat-timing.          |
+|      | the last round, and the budget's 30 ps rule  |          | the 100 ps limit. The 15 and 30 ps rules |                                    |
+|      | seemed to clash with it.                     |          | concern the move between global and      |                                    |
+|      |                                              |          | detailed routing, and the text says that |                                    |
+|      |                                              |          | the trim then takes it up.               |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V25  | The budget's shares, 67.4 and 33 ps, add to  | moderate | The text states the 0.4 ps excess, and   | Specification, section 8.2, table  |
+|      | 100.4 ps, and table 10 gave no figure of the |          | table 10 gives runs R3 and R4 with the   | 10.                                |
+|      | trim.                                        |          | trim's model and flat timing.            |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V26  | Which pin buffers qualify and how early a    | moderate | Buffers that feed partition pins alone,  | Run R4.                            |
+|      | pin can stay were not said.                  |          | shared ones too, each bounded by the     |                                    |
+|      |                                              |          | latest end; a pin can stay early by half |                                    |
+|      |                                              |          | a buffer's added delay.                  |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V27  | Table 10's T5 figures did not add up (147.6  | minor    | Table 10 gives runs R3 and R4 and no     | Specification, section 8.2.        |
+|      | ps against 146.1 ps from its ranges, a group |          | longer the T5 figures, and the           |                                    |
+|      | 21.1 ps after the reference against a budget |          | thresholds are numbers (5, 15 and 30     |                                    |
+|      | of +21 ps), and three thresholds were given  |          | ps).                                     |                                    |
+|      | as about a figure.                           |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 

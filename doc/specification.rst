@@ -671,7 +671,53 @@ groups' mean lies within a buffer's delay of the reference, the latest leaf
 of the north tree. Each early group is then delayed one buffer at a time,
 ahead of its entry, until its mean lies within half a buffer delay (12 ps)
 of the reference. A group later than the reference, such as a gate hung on a
-net that is late by its branch, stays late. The skew across the hierarchy is
+net that is late by its branch, stays late.
+
+The tree stage works on placement estimates, which routing does not keep.
+In run R3 the top's registers came about 34 ps earlier on average than the
+partitions' after routing, and the partition pins, within 6 ps of one
+another at global routing, spread over 37 ps, so the skew across the
+hierarchy read 116.0 ps. The ECO stage therefore trims the routed tree on
+its extracted wires at SS before its first repair. The trim models the
+hierarchy as the top's branches, each a subtree that holds no partition
+(the north tree below the trunk's end and the south strip tree below its
+delay chain), with the earliest and latest arrival of each branch's
+registers, and the eight partition pins, each with the abstract's range.
+The latest end of that model stays where it is, and what is early is
+delayed toward it by giving LVT clock buffers the RVT flavour of the same
+cell, which has the same footprint and pins, so no cell moves and no wire
+changes.
+
+A branch is delayed by whole levels. A level is a set of buffers that every
+path from the branch's root to its registers crosses exactly once, taken
+from the root down for as long as every buffer of the level drives buffers
+only. A level is taken only where the delays that it adds differ by at most
+8 ps at SS between its buffers, and only while the branch's latest register
+stays within the latest end. The spreads of the levels taken add, and they
+move the skew and hold inside the branch by that sum. A partition pin is
+delayed by buffers that feed partition pins alone, one or several, each
+taken while some pin below it still lies at least half its delay short of
+the target and no pin below it would end later than the latest end. A pin
+can therefore stay early by up to half a buffer's added delay. The trim
+stops when the model meets its target, when a pass takes no buffer, or
+after three passes, and reports the figure that it reached. It judges
+neither the port skew nor the slack. The port budgets count from the mean
+arrival of the top's registers and follow the trim, since the ECO rounds
+read the SDC again on the trimmed wires, and the sign-off's clocks and
+slack checks and flat timing judge the result.
+
+The target is 80 ps by the model, which leaves 20 ps of the limit to the
+repairs and reroutes that follow and to the crossing nets' parasitics,
+which only flat timing joins (3.6 ps at a partition pin in run R3). The
+abstract's range (67.4 ps) is wider than a copy's own spread in flat timing
+(58.6 ps in R3), so flat timing reads up to 9 ps below the model. On R3's
+routed top an RVT clock buffer added 6.4 to 18.6 ps at SS and about a third
+of that at FF, and the trim moved the north branch by 35.9 ps at SS. Hold
+across the hierarchy then moves by up to about 12 ps at FF, and the ECO
+rounds repair it with the rest. The worst clock slew at TT, on ``clk_ahb``
+registers, is the same before and after the trim (57.1 ps).
+
+The skew across the hierarchy is
 the spread of clock arrivals over every register of the top and its
 partitions, measured on flat timing by a project script, and its limit is
 100 ps. The port skew of ``clk_core`` is the spread over the registers at the
@@ -681,36 +727,39 @@ registers at the middle of the north edge, and its limit is 45.5 ps.
 The budget and the measured arrivals at SS are given in table 10. By the
 abstract's range the registers inside a partition take 67.4 ps of the
 100 ps, and the top's groups and the partition pins, balanced to the
-reference within 12 ps below and 21 ps above it, take another 33 ps, so the
-budget holds only while the partition's registers spread less than its
-abstract says (58.5 ps inside the partition at its sign-off, run P5) and
-routing moves no group by more than about 5 ps against the others. A figure
-that moves by more than 15 ps between global and detailed routing is
-explained in the run record, and by more than about 30 ps it is a fault.
+reference within 12 ps below and 21 ps above it, take another 33 ps, 0.4 ps
+more than the limit leaves. The tree stage's balance alone therefore holds
+only while the partition's registers spread less than their abstract says
+(58.5 ps inside the partition at its sign-off, run P5) and routing moves no
+group by more than 5 ps against the others, and the trim takes up what
+routing moves. A figure that moves by more than 15 ps between global and
+detailed routing is explained in the run record, and one that moves by more
+than 30 ps is a fault of the tree stage's estimates, which the design review
+lists (row I24 for run R3).
 
 Table 10. Clock budget and arrivals at SS (ps)
 
-================================  ============  =============  =============  =============
-Part                              Budget        Tree stage,    Global route,  Routed,
-                                                T5             T5             T5
-================================  ============  =============  =============  =============
-reference, latest north leaf      -             717.6          -              -
-top groups, mean each             -12 to +21    715.2 to       751.0 to       594.3 to
-                                  of the        738.7          787.3 (each    740.4 (each
-                                  reference                    register)      register)
-partition pins plus the inside    -12 to +21    716.5 to       744.0 to       605.4 to
-midpoint                                        737.7          765.7          693.5 (each
-                                                                              register)
-registers inside a partition      -33.7 to      -              -              58.4 a copy
-around the midpoint               +33.7
-hierarchy skew, limit 100         100           88.6           89.1           147.6
-port skew, limit 45.5             45.5          -              33.8           71.0
-================================  ============  =============  =============  =============
+================================  ============  ==========  ==========  ==========  ==========  ==========
+Part                              Budget        Tree        Global      Routed,     Trimmed,    Routed,
+                                                stage, R3   route, R3   R3          R4 (model)  R4
+================================  ============  ==========  ==========  ==========  ==========  ==========
+reference, latest north leaf      -             660.4       -           -           -           -
+top groups (each register at      -12 to +21    653.2 to    631.3 to    554.8 to    590.8 to    590.7 to
+global route and after)           of the        689.7       694.7       602.1       638.8       637.9
+                                  reference
+partition pins plus the inside    -12 to +21    658.6 to    648.9 to    604.8 to    623.3 to    628.9 to
+midpoint (180.2)                                672.1       654.5       641.6       637.9       641.5
+registers inside a partition      -33.7 to      -           -           58.6 a      67.4 (the   58.6 a
+around the midpoint               +33.7                                 copy        view)       copy
+hierarchy skew, limit 100         100           -           79.5        116.0       82.0        80.1
+port skew, limit 45.5             45.5          -           -           21.2        -           19.1
+================================  ============  ==========  ==========  ==========  ==========  ==========
 
-The routed figures come from flat timing of run T5 and the sign-off's clocks
-check. Between global and detailed routing the partitions' registers came
-out earlier than the top's, by more than the 15 ps that the budget allows,
-which the record of run T5 explains as far as it was traced.
+The global-route and trimmed figures come from the stage's own timing of the
+top with the view's insertion range (146.5 to 213.9 ps) at each pin, and
+the routed figures from flat timing and the sign-off's clocks check. From
+global to detailed routing R3's skew moved by 36.5 ps, more than the 30 ps
+that the budget allows, and the trim in R4 took it back to 80.1 ps.
 
 9 Power and yield rules
 =======================

@@ -36,6 +36,7 @@ R2    fba42fb  ilv_channel  routed, GDS        +44.0     0         +2.8      0  
 R2    fba42fb  ilv_top      ECO, GDS           +12.3     0         -12.0     0         0      140,139
 R3    70dceda  ilv_channel  routed, GDS        +44.0     0         +2.8      0         0      10,194
 R3    70dceda  ilv_top      ECO, GDS           +37.3     0         -2.4      0         0      140,139
+R4    2c33733  ilv_top      trim, ECO, GDS     +37.3     0         +2.3      0         0      140,139
 ====  =======  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).
@@ -44,7 +45,10 @@ router's violations. R1 is the release run from a clean checkout. R2 is the
 ECO stage and the stages after it on R1's databases (``r2.rst``); its DRC
 column gives the ECO reroute's router violations. R3 is a clean-checkout
 run with the gate feeds in the top's tree (``r3.rst``), which also records
-trial s8, the tree stage and global routing on R1's placement.
+trial s8, the tree stage and global routing on R1's placement. R4 is the
+top's ECO stage with its clock trim, and the stages after it, on R3's
+databases, with both levels signed off again (``r4.rst``); the partition's
+databases are R3's.
 The bench figures come from the sign-off command's runs on RTL, given in
 section 2.
 
