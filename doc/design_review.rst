@@ -424,12 +424,13 @@ Table 1. Review findings
 |      |                                              |          | above it.                                |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V22  | The RVT flavour drives more weakly and could | moderate | On R3's routed top the worst clock slew  | Run R4, the sign-off's clocks      |
-|      | break the clock slew limit, and a slower     |          | at TT, at clk_ahb registers, was 57.1 ps | check, make flat-timing.           |
-|      | edge at a partition pin changes the copy's   |          | before and after the trim. The stage     |                                    |
-|      | insertion.                                   |          | does not check slew; the sign-off's      |                                    |
-|      |                                              |          | clocks check does. The insertion's       |                                    |
-|      |                                              |          | change with the pin slew is not          |                                    |
-|      |                                              |          | modelled, and flat timing measures it.   |                                    |
+|      | break the clock slew limit, and a slower     |          | at TT at a register was 57.1 ps before   | check, make flat-timing.           |
+|      | edge at a partition pin changes the copy's   |          | and after the trim, and R4's sign-off    |                                    |
+|      | insertion.                                   |          | reads 57.1 ps. The stage does not check  |                                    |
+|      |                                              |          | slew; the sign-off's clocks check does.  |                                    |
+|      |                                              |          | The insertion's change with the pin slew |                                    |
+|      |                                              |          | is not modelled, and flat timing         |                                    |
+|      |                                              |          | measures it.                             |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V23  | Setup and the port budgets were not          | moderate | The port budgets count from the top's    | Run R4, the sign-off's slack       |
 |      | considered, and the hold change at FF was    |          | mean arrival and follow the trim, since  | check.                             |

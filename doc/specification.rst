@@ -714,8 +714,9 @@ abstract's range (67.4 ps) is wider than a copy's own spread in flat timing
 routed top an RVT clock buffer added 6.4 to 18.6 ps at SS and about a third
 of that at FF, and the trim moved the north branch by 35.9 ps at SS. Hold
 across the hierarchy then moves by up to about 12 ps at FF, and the ECO
-rounds repair it with the rest. The worst clock slew at TT, on ``clk_ahb``
-registers, is the same before and after the trim (57.1 ps).
+rounds repair it with the rest. The worst clock slew at TT at a register
+read 57.1 ps before and after the trim on R3's routed top, as in R4's
+sign-off.
 
 The skew across the hierarchy is
 the spread of clock arrivals over every register of the top and its

@@ -20,9 +20,12 @@ database (``5_route.odb``) were copied. The copied files were given the
 current time in their original order, so that make took them as up to date
 and began at the trim. The flow files that changed since R3's commit 70dceda
 and that the earlier stages read are the move of the shared scripts into
-``flow/common`` (commit 6c4486d, which gave byte-equal databases through
-global routing at both levels) and the view-insertion procedure taken out
-of ``clock_balance.tcl`` (same behaviour, not run since). The top flow ran
+``flow/common`` with the paths that name them (commit 6c4486d, which gave
+byte-equal databases through global routing at both levels), the
+partition's ``post_cts.tcl`` sourcing its three scripts one line each
+(commit d8e5c57, its tree-stage database byte-equal) and the view-insertion
+procedure taken out of ``clock_balance.tcl`` (same behaviour, not run
+since). The top flow ran
 at 10 threads (``ILV_TOP_CORES=10``).
 
 Both levels pass the sign-off command: ``SIGNOFF PASS ilv_channel: 29
@@ -69,8 +72,7 @@ By the stage's model the skew came to 82.0 ps, above its target of 80 ps,
 with the north branch at 590.8 to 638.8 ps, the south at 597.0 to
 622.0 ps and the pins at 443.1 to 457.7 ps. On the same database before the
 rounds, setup across the hierarchy went from +44.6 to +31.8 ps at SS and
-the worst clock slew at TT stayed at 57.1 ps, on ``clk_ahb`` registers that
-the trim does not touch.
+the worst clock slew at TT at a register stayed at 57.1 ps.
 
 3 The ECO round
 ===============
