@@ -2,27 +2,18 @@
 # eco_trim.tcl  Clock trim of the routed top against the partitions
 # ==========================================================================
 
-# The tree stage balances the top's register groups and the partitions'
-# pins on placement estimates (clock_balance.tcl). After routing the two
-# part by more than the hierarchy skew allows: in run R3 the top's
-# registers came about 34 ps earlier on average than the partitions', and
-# the detailed router left the partition pins 37 ps apart where global
-# routing had them within 6 ps, so the hierarchy skew read 116.0 ps at SS
-# against 100 ps (specification, section 8.2). This stage reads the routed
-# wires, extracted, at the slow corner, and delays what is early by giving
-# clock buffers of the LVT flavour the RVT flavour of the same cell, which
-# has the same footprint and pins: no cell moves and no wire changes. The
-# ECO rounds that follow (eco.tcl) time the trimmed tree.
+# The tree stage balances on placement estimates, which routing does not
+# keep: in run R3 the top's registers came about 34 ps earlier than the
+# partitions' and the partition pins spread over 37 ps, so the hierarchy
+# skew read 116.0 ps at SS (specification, section 8.2). Early parts of the
+# routed tree are delayed here by giving LVT clock buffers the RVT flavour
+# of the same cell, which keeps every cell and wire in place.
 #
-# Groups: each partition pin, whose registers span the pin's arrival plus
-# the view's earliest to latest insertion, and each branch of the top's
-# tree that holds no partition (the north and south strips), whose
-# registers keep their spread. A branch is only delayed as a whole, one
-# level of its tree at a time (every buffer at one depth below its root),
-# so the skew inside it and its hold change only by the spread of the
-# level's delays, which ILV_ECO_TRIM_LEVEL_SPREAD bounds. The partition
-# pins are delayed up to the latest pin's arrival and no further, so the
-# latest register of the hierarchy stays where it is.
+# A top branch (a subtree with no partition) moves by whole levels, each a
+# set of buffers that every path from its root crosses once, so its own
+# skew changes only by the level's spread (ILV_ECO_TRIM_LEVEL_SPREAD). A
+# partition pin moves while its registers' latest arrival stays within the
+# latest end of the hierarchy, which no swap moves.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -128,6 +119,7 @@ foreach inst $buffers {
     lappend branch_roots $inst
   }
 }
+
 # A branch's levels: the root, then each set of buffers one stage further
 # down, for as long as every register of the branch lies below one buffer
 # of the set. Dummy loads (an output with no net) are passed over.
@@ -295,9 +287,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
   }
 
-  # Pins: buffers above more pins first, each taken where every pin that
-  # it feeds stays within the latest pin and one of them still lies at
-  # least half the buffer's delay short of the floor
+  # Pins: buffers above more pins first, each taken where the latest
+  # register of every pin that it feeds stays within the latest end and
+  # one of those pins still lies at least half the buffer's delay short of
+  # the floor
   set ceiling [expr {$hi - $insertion(max)}]
   set ranked {}
   foreach inst $partition_candidates {
