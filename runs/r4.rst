@@ -192,7 +192,11 @@ differing from ``flow/ilv_top/serializer_pins.csv``).
   passes (R1 and R3's partitions came out equal).
 - The clock tree above the leaf level runs below its layers at both levels,
   and 135 crossing nets are not on M7 over their partition; both are left
-  as R3 left them, since the trim moves no wire.
+  as R3 left them, since the trim moves no wire. A global route of R3's
+  tree-stage database (trial, not part of R4) traced the top's share: the
+  router keeps every net above the leaf level on M6 and M7 until its
+  iterations that remove overflow (15,906 before them, mostly on M7), which
+  then put 1,229 um of guide on 33 of those nets off M6 and M7.
 - The trim stopped at 82.0 ps by its model against its target of 80 ps.
   The spreads of the levels that it took add (9.4 ps in the north branch),
   and no bound is set on that sum.

@@ -144,7 +144,8 @@ byte unchanged.
 
 Open, each with its figure in `signoff/pending`: the clock layers above the
 leaf level at both levels (5.061 um in the partition, 3,084.2 um at the top,
-where the global router's own guides already leave M6 and M7), and 135 of
+where the global router's iterations that remove overflow already take the
+guides off M6 and M7), and 135 of
 375 crossing nets not on M7 over their partition. A `make signoff` of the
 current commit from an empty `build/` has not been run: R4 reused R3's
 databases up to the routed top. Flat timing's setup across the hierarchy
