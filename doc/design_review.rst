@@ -11,7 +11,7 @@ Leedsichthys-ILV design review
 
 The plan was reviewed by working concrete cases through it and recomputing its
 budgets. Rows R1 to R7 are the faults found in the plan before design work.
-Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I25
+Rows S1 to S4 come from a second reading of the fixed plan, and rows I1 to I26
 are faults found in the implementation runs. Rows V1 to V10 come from two
 independent readings of the changed floorplan, clocking and power sections
 of the specification before run T5, rows V11 to V16 from one reading of
@@ -284,6 +284,18 @@ Table 1. Review findings
 |      | input, a port path whose budget counts from  |          | the path read +10.7 ps against the sign- |                                    |
 |      | the register nearest the mean arrival.       |          | off's -2.4 ps. The rounds now read the   |                                    |
 |      |                                              |          | project SDC after their extraction.      |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| I26  | The top's clock tree above the leaf level    | moderate | Open. The router's iterations that       | Trial on R3's tree-stage database  |
+|      | runs 3,084.2 um off M6 and M7 after routing  |          | remove overflow do not keep the clock    | (global route alone); check-       |
+|      | (runs R3 and R4), although m7_tracks.tcl     |          | range. A fix would route the clock nets  | routed-top.                        |
+|      | gives the global router M6 and M7 for it. A  |          | before the others or hold their guides   |                                    |
+|      | global route of R3's tree-stage database put |          | through those iterations; none has been  |                                    |
+|      | 1,229 um of guide on 33 of those nets off    |          | run.                                     |                                    |
+|      | the range (131.7 um of M4 on                 |          |                                          |                                    |
+|      | clock_delay_2_218_clock), and the same route |          |                                          |                                    |
+|      | with no overflow iterations kept every one   |          |                                          |                                    |
+|      | of them on M6 and M7 while leaving 15,906    |          |                                          |                                    |
+|      | overflow, mostly on M7.                      |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V1   | Review of the floorplan and clocking         | serious  | The budget (specification, section 8.2,  | Run T5, flat timing of the routed  |
 |      | sections before run T5. The hierarchy-skew   |          | table 10) counts the move at both ends   | top (hierarchy skew) and the sign- |

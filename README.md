@@ -150,7 +150,7 @@ guides off M6 and M7), and 135 of
 current commit from an empty `build/` has not been run: R4 reused R3's
 databases up to the routed top. Flat timing's setup across the hierarchy
 meets its requirement by 0.8 ps at SS. The causes are in `runs/r4.rst`,
-`runs/r3.rst` and Leedsichthys-ILV design review, rows I14 to I25 and V17 to
+`runs/r3.rst` and Leedsichthys-ILV design review, rows I14 to I26 and V17 to
 V27.
 
 ## Tools
