@@ -20,9 +20,12 @@ Leedsichthys-ILV specification.
 The views listed in section 9 are built by ``make handoff`` from the routed
 databases of both levels. The figures in these notes come from the databases
 of release 1.0 (run R1) at both levels, except where a table or sentence
-names an older run. The partition is signed off at P5, and R1 gives the
+names another run. The partition is signed off at P5, and R1 gives the
 same figures for it. The top of R1 is not signed off: it misses hold by
-16.6 ps at FF and the slew limit on 70 pins. The outline is the one at RTL
+16.6 ps at FF and the slew limit on 70 pins. Run R4, whose top passes the
+sign-off, gives the clock insertion of section 2.2; its ECO stage delays
+parts of the top's tree after routing (Leedsichthys-ILV specification,
+section 8.2), so the insertion differs from R1's. The outline is the one at RTL
 freeze, 639.792 x 221.94 um, and the partition's is 130.68 x 86.40 um.
 
 2 Clocks
@@ -52,29 +55,29 @@ mode ``shift`` both pins carry the tester's 100 MHz clock.
 
 The insertion delay from each clock pin to the clock pins of the registers
 and SRAM macros was measured by ``make handoff`` (``scripts/handoff/boundary_timing.tcl``)
-on flat timing of the R1 top with the R1 partition netlist in each copy,
+on flat timing of the R4 top with the partition netlist in each copy,
 extracted parasitics, an undriven clock pin and no derate. Table 2 gives the
 figures.
 
-Table 2. Insertion delay, run R1 (ps)
+Table 2. Insertion delay, run R4 (ps)
 
 ==========  ==========  ======  ======  =======  =======  =======
 Clock       Registers   Count   Corner  Minimum  Mean     Maximum
 ==========  ==========  ======  ======  =======  =======  =======
-clk_core    top         3,807   slow    597.4    621.6    659.4
-clk_core    partitions  13,568  slow    602.0    643.9    696.6
-clk_ahb     top         341     slow    71.4     184.0    223.6
-clk_core    top         3,807   fast    386.2    405.4    431.4
-clk_core    partitions  13,568  fast    372.9    403.5    442.2
-clk_ahb     top         341     fast    47.2     114.1    139.0
+clk_core    top         3,807   slow    584.0    608.7    631.1
+clk_core    partitions  13,568  slow    592.8    625.8    664.0
+clk_ahb     top         341     slow    70.5     187.6    231.3
+clk_core    top         3,807   fast    358.6    383.5    406.7
+clk_core    partitions  13,568  fast    364.4    392.1    430.2
+clk_ahb     top         341     fast    45.3     117.7    147.1
 ==========  ==========  ======  ======  =======  =======  =======
 
-In R1 the flat timing of the hierarchy (``make flat-timing`` report at the
-slow corner) gives a ``clk_core`` skew of 94.6 ps, within the
-specification's 100 ps across the hierarchy. The earliest clock pin is in the
-interleaver of ``u_channel_7`` (596.5 ps) and the latest in the row pointers
-of the interleaver of ``u_channel_2`` (691.1 ps). Within each partition
-copy the skew is 58.4 ps, inside the specification's 80 ps.
+In R4 the flat timing of the hierarchy (``make flat-timing``, with the
+project's derates, at the slow corner) gives a ``clk_core`` skew of 80.1 ps,
+within the specification's 100 ps across the hierarchy. The earliest clock
+pin is in the status block's counters (590.7 ps) and the latest in the row
+pointers of the interleaver of ``u_channel_0`` (670.7 ps). Within each
+partition copy the skew is 58.6 ps, inside the specification's 80 ps.
 
 2.3 What the chip must present
 ------------------------------
@@ -92,9 +95,9 @@ block's constraints when it is timed in the chip.
 Every port budget counts from the mean clock arrival at the block's
 registers (section 4), not from the pin. The chip must therefore balance
 its own registers on the far side of each interface against that mean
-arrival of the top's own registers, about 621.6 ps after ``clk_core`` and
-184.0 ps after ``clk_ahb`` at the slow corner and 405.4 ps and 114.1 ps at the
-fast corner in run R1 (table 2).
+arrival of the top's own registers, about 608.7 ps after ``clk_core`` and
+187.6 ps after ``clk_ahb`` at the slow corner and 383.5 ps and 117.7 ps at the
+fast corner in run R4 (table 2).
 
 3 Resets
 ========
