@@ -86,7 +86,8 @@ ilv_top-route: ilv_top-grt
 
 # The clock trim against the partitions, at the slow corner alone, on the
 # routed database (eco_trim.tcl); flavour swaps only, so every wire stays
-$(ILV_TOP_TRIM): $(ILV_TOP_ROUTED) flow/ilv_top/eco_trim.tcl flow/ilv_top/eco_extract.tcl
+$(ILV_TOP_TRIM): $(ILV_TOP_ROUTED) flow/ilv_top/eco_trim.tcl flow/ilv_top/eco_extract.tcl \
+                 flow/ilv_top/view_insertion.tcl scripts/clock_arrival.tcl
 	$(ILV_TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/ilv_top/eco_trim.tcl \
 	  RUN_LOG_NAME_STEM=5_4_trim run || { rm -f $@; exit 1; }
 	test -f $@
