@@ -133,6 +133,11 @@ record          pass     19 of 19 figures within 2% of R3's in the plain run;
                          not applicable in the record run, which wrote them
 ==============  =======  ====================================================
 
+The runs under the release bars (``--release``, commit 8ad86e2, the same
+databases) ended ``SIGNOFF PASS ilv_top: 30 passed; not applicable: frozen,
+antenna, rebuilt, faults`` and ``SIGNOFF PASS ilv_channel: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``.
+
 The worst hold at FF is inside the status block
 (``u_status_sync.collect[11]`` to ``event_held[11]``, +2.3 ps), a path
 that the ECO stage left at +2.26 ps, just under its 3 ps margin.
@@ -201,4 +206,4 @@ differing from ``flow/ilv_top/serializer_pins.csv``).
   The spreads of the levels that it took add (9.4 ps in the north branch),
   and no bound is set on that sum.
 - Flat timing's setup across the hierarchy has 0.8 ps of slack at SS.
-- No release run was made of R4.
+- No release was cut from R4, since it reused R3's stages.

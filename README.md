@@ -23,8 +23,10 @@ commit from an empty `build/` has not been run. At the top, setup is met by
 hierarchy passes with a skew of 80.1 ps at SS against 100 ps. Still open are
 the clock tree's layers above the leaf level at both levels and 135 of 375
 crossing nets not on M7 over their partition, each with its figure in
-`signoff/pending`. Release 1.0 (commit fccd14b, run R1) is described
-below; no release has been cut from R4.
+`signoff/pending`. Under the release bars both levels' runs of R4 also end
+in `SIGNOFF PASS` (`ilv_top: 30 passed`, `ilv_channel: 29 passed`). Release 1.0 (commit fccd14b, run R1) is
+described below; no release has been cut from R4, since it reused R3's
+stages.
 
 ## Targets and results
 
