@@ -172,7 +172,6 @@ proc pin_arrival {name} {
 
 # {branch {min max}} over each branch's registers, and {partition pin}
 proc measure {} {
-  report_worst_slack -max
   set branches {}
   dict for {root levels} $::branch_levels {
     set times {}
