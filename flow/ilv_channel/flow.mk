@@ -16,11 +16,14 @@ ILV_CHANNEL_ABSTRACT    = $(ILV_CHANNEL_WORK)/abstract
 # goes on make's command line. DFFHQx4 has no scan twin.
 ILV_CHANNEL_DONT_USE    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Threads of every OpenROAD stage: 8, as in every recorded run
+ILV_CHANNEL_CORES      ?= 8
+
 ILV_CHANNEL_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                           DESIGN_CONFIG=$(ILV_CHANNEL_CONFIG) \
                           WORK_HOME=$(CURDIR)/$(ILV_CHANNEL_WORK) \
                           FLOW_VARIANT=$(ILV_CHANNEL_VARIANT) \
-                          NUM_CORES=8 \
+                          NUM_CORES=$(ILV_CHANNEL_CORES) \
                           DONT_USE_CELLS='$(ILV_CHANNEL_DONT_USE)'
 
 .PHONY: ilv_channel-synth ilv_channel-floorplan ilv_channel-place ilv_channel-check-floorplan \

@@ -18,8 +18,11 @@ ILV_CHANNEL_VIEWS      ?= build/ilv_channel/abstract
 # goes on make's command line. DFFHQx4 has no scan twin.
 ILV_TOP_DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Threads of every OpenROAD stage
-ILV_TOP_CORES           = 12
+# Threads of every OpenROAD stage: 10, as in the recorded runs (R3 to R5,
+# R7 and R8). The detailed router and the repair stages give another
+# database at another thread count, so a run that should repeat a recorded
+# one keeps this figure.
+ILV_TOP_CORES          ?= 10
 
 ILV_TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                           DESIGN_CONFIG=$(ILV_TOP_CONFIG) \

@@ -191,6 +191,13 @@ Icarus Verilog, SymbiYosys with z3 and Yices, KLayout and Python 3.
 The test command is `make ci`. `build/` holds every result and is rebuilt from
 the committed files.
 
+Thread counts: the partition's OpenROAD stages run at 8 threads
+(`ILV_CHANNEL_CORES`), the top's at 10 (`ILV_TOP_CORES`), and the sign-off
+command at 8 (`SIGNOFF_CORES`; 4 for the partition's sign-off beside the
+top's flow, `SIGNOFF_CHANNEL_CORES`). These are the recorded runs' counts;
+the detailed router and the repair stages give another database at another
+count, so a run meant to repeat a recorded one keeps them.
+
 ## Layout of the repository
 
 | Folder | Contents |
