@@ -357,7 +357,8 @@ puts "clock_balance: partition branches from [$north_feed getName] and [$feed_ne
 # up the free leaves that shared their nets, so a second pass takes the
 # gates that then stand late higher again.
 set moved 0
-for {set pass 0} {$pass < 2} {incr pass} {
+set passes [expr {$::env(ILV_NORTH_TREE) eq "spine" ? 0 : 2}]
+for {set pass 0} {$pass < $passes} {incr pass} {
   set means     [group_means $entries $members $inside]
   set reference [tcl::mathfunc::max {*}[lmap name [dict keys $leaves] {dict get $means $name}]]
   dict for {name entry} $entries {
@@ -527,6 +528,24 @@ proc delay_branch {root_name groups label} {
     incr chain
   }
 }
+# The spine's groups arrive at one depth, but the north-row partitions
+# need their pins about 180 ps ahead of their registers, so when the spine
+# is shallower than their branch it is delayed as a whole, ahead of its
+# root buffer beside the trunk's end.
+if {$::env(ILV_NORTH_TREE) eq "spine"} {
+  set chain 0
+  while {$chain < 12} {
+    set means     [group_means $entries $members $inside]
+    set reference [tcl::mathfunc::max {*}[lmap name $north_leaves {dict get $means $name}]]
+    set pins      [mean [lmap name {u_channel_0 u_channel_2 u_channel_4 u_channel_6} {dict get $means $name}]]
+    puts [format "clock_balance: north spine, latest leaf %.1f ps, north-row partitions %.1f ps, %d chained" \
+          $reference $pins $chain]
+    if {$reference > $pins - 12.0} break
+    delay_pin [[$block findInst clock_north_root] findITerm A] clock_north_root_delay_$chain $master
+    incr chain
+  }
+}
+
 delay_branch clock_south_root [lsearch -all -inline -glob [dict keys $leaves] clock_south_leaf_*] "south strip leaves"
 delay_branch partition_clock_south_feed {u_channel_1 u_channel_3 u_channel_5 u_channel_7} "south-row partitions"
 delay_branch partition_clock_root {u_channel_0 u_channel_2 u_channel_4 u_channel_6} "north-row partitions"
@@ -535,6 +554,68 @@ delay_branch partition_clock_root {u_channel_0 u_channel_2 u_channel_4 u_channel
 # Delay ahead of early groups
 # --------------------------------------------------------------------------
 
+# On the spine a gate that comes out late by more than most of a buffer
+# moves its driver up one level, from its tap onto the tap's input net.
+# Free leaves that are early then share their delay: a group buffer or a
+# branch buffer whose leaves' mean is early by more than half a buffer is
+# delayed ahead of its input, so that only what is left is delayed leaf by
+# leaf below, against the same reference.
+if {$::env(ILV_NORTH_TREE) eq "spine"} {
+  set means     [group_means $entries $members $inside]
+  set reference [tcl::mathfunc::max {*}[lmap name [dict keys $leaves] {dict get $means $name}]]
+  set raised 0
+  dict for {name entry} $entries {
+    if {[dict exists $leaves $name] || ![dict exists $members $name]} continue
+    if {[dict get $means $name] - $reference < 18.0} continue
+    set driver [driver_inst [$entry getNet]]
+    if {$driver eq "NULL" || ![string match clock_gate_driver_* [$driver getName]]} continue
+    set tap [driver_inst [[$driver findITerm A] getNet]]
+    if {$tap eq "NULL" || ![string match clock_north_tap_* [$tap getName]]} continue
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [[$tap findITerm A] getNet]
+    puts [format "clock_balance: %-60s %.1f ps, raised above %s" $name [dict get $means $name] [$tap getName]]
+    incr raised
+  }
+  set shared 0
+  foreach level {group branch} {
+    for {set round 0} {$round < 8} {incr round} {
+      set means [group_means $entries $members $inside]
+      set early {}
+      foreach inst [$block getInsts] {
+        if {![string match clock_north_${level}_* [$inst getName]]} continue
+        set below {}
+        set nets [list [[$inst findITerm Y] getNet]]
+        while {[llength $nets]} {
+          set next {}
+          foreach net $nets {
+            foreach iterm [$net getITerms] {
+              if {[$iterm isOutputSignal]} continue
+              set load [[$iterm getInst] getName]
+              if {[dict exists $means $load] && [dict exists $leaves $load]} {
+                lappend below [dict get $means $load]
+              } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend next [[[$iterm getInst] findITerm Y] getNet]
+              }
+            }
+          }
+          set nets $next
+        }
+        if {[llength $below] && [mean $below] < $reference - 12.0} {
+          lappend early $inst
+        }
+      }
+      puts [format "clock_balance: spine %s round %d, reference %.1f ps, %d early" \
+            $level $round $reference [llength $early]]
+      if {![llength $early]} break
+      foreach inst $early {
+        delay_pin [$inst findITerm A] clock_${level}_delay_${round}_$shared $master
+        incr shared
+      }
+    }
+  }
+  puts "clock_balance: spine, $raised gates raised, $shared shared delay buffers"
+}
+
 # A BUFx12 with a light load takes about 20 ps at the slow corner; each
 # round measures it again. The reference is the latest free leaf before
 # any delay. Taken afresh each round, it crept later by half a buffer a
@@ -542,7 +623,9 @@ delay_branch partition_clock_root {u_channel_0 u_channel_2 u_channel_4 u_channel
 set buffer_delay 20.0
 set inserted     0
 set means        [group_means $entries $members $inside]
-set reference    [tcl::mathfunc::max {*}[lmap name [dict keys $leaves] {dict get $means $name}]]
+if {$::env(ILV_NORTH_TREE) ne "spine"} {
+  set reference [tcl::mathfunc::max {*}[lmap name [dict keys $leaves] {dict get $means $name}]]
+}
 for {set round 0} {$round < 16} {incr round} {
   if {$round > 0} {
     set means [group_means $entries $members $inside]
@@ -559,7 +642,7 @@ for {set round 0} {$round < 16} {incr round} {
   if {![llength $early]} break
   if {$round > 0} {
     set buffer_delay [mean [lmap name $early {expr {[dict get $means $name] - [dict get $previous $name]}}]]
-    set buffer_delay [expr {max($buffer_delay, 5.0)}]
+    set buffer_delay [expr {max($buffer_delay, $::env(ILV_NORTH_TREE) eq "spine" ? 15.0 : 5.0)}]
   }
   foreach name $early {
     delay_pin [dict get $entries $name] clock_delay_${round}_$inserted $master

@@ -235,11 +235,17 @@ puts "clock_spine: [llength $south_sinks] south strip registers on 8 taps and $l
 # North tree
 # --------------------------------------------------------------------------
 
-set north_root [spine_buffer clock_north_root $trunk [list $trunk_x $north_y]]
-$north_root rename clock_north
-foreach iterm $north_sinks {
-  $iterm disconnect
-  $iterm connect $north_root
+if {$::env(ILV_NORTH_TREE) eq "spine"} {
+  source [file join [file dirname [info script]] north_spine.tcl]
+  set north_nets {}
+} else {
+  set north_root [spine_buffer clock_north_root $trunk [list $trunk_x $north_y]]
+  $north_root rename clock_north
+  foreach iterm $north_sinks {
+    $iterm disconnect
+    $iterm connect $north_root
+  }
+  set north_nets [list clock_north]
 }
 puts "clock_spine: [llength $north_sinks] sinks on the north tree"
 
@@ -253,8 +259,8 @@ foreach inst [$block getInsts] {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set clock_nets [join [concat clock_north [[[$block findBTerm clk_ahb] getNet] getName] $gated] " "]
+set clock_nets [join [concat $north_nets [[[$block findBTerm clk_ahb] getNet] getName] $gated] " "]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $clock_nets]]
-puts "clock_spine: builder trees below clock_north, clk_ahb and [llength $gated] gates"
+puts "clock_spine: builder trees below [llength $north_nets] north nets, clk_ahb and [llength $gated] gates"
 
 detailed_placement {*}$::env(ILV_DETAIL_PLACEMENT_ARGS)

@@ -187,6 +187,13 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 # run R3's placement: load gave 186 delay buffers for 251 and put 320 um
 # of the tree's guides off M6 and M7 for 1,411 um.
 export ILV_DELAY_AT          ?= driver
+# The north strip's tree: the stock builder's below one root (builder), as
+# in runs R1 to R8, or the balanced spine of north_spine.tcl (spine), eight
+# taps 71.8 um apart with every group four cells below its tap. Trial s13 on
+# R8's placement: groups 622.4 to 651.2 ps at SS after 85 delay buffers
+# (R8: 649.2 to 690.4 ps after 186), and 12 nets of the tree with 320.9 um
+# of guides off M6 and M7 at global routing (R8: 34 nets, 1,454.1 um).
+export ILV_NORTH_TREE        ?= builder
 
 # Port budgets follow the tree, so the SDC is read again after it and timing
 # is repaired there.
@@ -217,6 +224,12 @@ export ILV_CLOCK_GUIDES      ?= 0
 # branches crowd the north strip: setup +9.5 ps after the ECO stage (R5:
 # +37.4 ps) and one pin left over the slew limit.
 export ILV_CROSSING_GUIDES   ?= 0
+# grt_hold.tcl detailed-routes the tree above the leaf level alone with
+# every layer below M6 obstructed but for a window round each of its pins,
+# and the detailed route keeps those wires (trunk_route.tcl), when this is
+# 1. Routed alone without the obstructions the tree still ran 1,412.6 um
+# below M6 on 130 nets (trial s13).
+export ILV_TRUNK_ROUTE       ?= 0
 
 # The legalizer's reach of DETAIL_PLACEMENT_ARGS, which the flow passes
 # to placement alone, for the hooks' own legalization after the tree

@@ -58,6 +58,16 @@ if {$::env(ILV_CROSSING_GUIDES)} {
   crossing_guides_hold $::env(MAX_ROUTING_LAYER)
 }
 
+# The tree above the leaf level is then detailed-routed alone on M6 and M7
+# and fixed, before the signals (flow/common/trunk_route.tcl)
+if {$::env(ILV_TRUNK_ROUTE)} {
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+  source [file join [file dirname [info script]] clock_guides.tcl]
+  source [file join [file dirname [info script]] .. common trunk_route.tcl]
+  trunk_route clock_guides_trunk $::env(MIN_CLK_ROUTING_LAYER) 0.9 \
+    [list -output_drc $::env(REPORTS_DIR)/5_1_trunk_drc.rpt \
+          -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+}
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -62,6 +62,7 @@ dict for {root buffers} $leaves {
     foreach iterm [$net getITerms] {
       set register [$iterm getInst]
       if {![[$register getMaster] isSequential]} continue
+      if {$::env(ILV_NORTH_TREE) eq "spine" && [string match ICG* [[$register getMaster] getName]]} continue
       if {[leaf_distance $register $buffer] <= $reach} continue
       set nearest $buffer
       foreach other $buffers {
