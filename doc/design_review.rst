@@ -21,7 +21,9 @@ one reading of the changed clock tree section while trial s10 ran, rows V42
 to V51 from two readings of the changed floorplan and clock tree sections
 before run R6, and rows V52 to V58 from one reading of the partition's
 clock layer paragraphs, with a repair stage that trial s12 then dropped,
-while that trial ran. Each was made apart from the writing and with only
+while that trial ran, and rows V59 to V68 from one reading of sections
+8.1, 8.2 and 9 with the paragraph on the north strip's spine, while trial
+s13 ran. Each was made apart from the writing and with only
 the requirements and those sections at hand. Each fault is listed
 in table 1 with its failing case, its severity, the fix taken and the test or
 run that covers it. The fixes stand in Leedsichthys-ILV specification and
@@ -685,4 +687,55 @@ Table 1. Review findings
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | V58  | Review of section 8.1: the count of 14 wires | minor    | Fixed. The figure is that of one         | Run P5's database.                 |
 |      | over runs P5 and R1 to R6 is ambiguous.      |          | database (P5's, equal in R1 to R6).      |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V59  | Review of section 8.1, spine paragraph: no   | serious  | Holds. The routed figures are in the run | Trial s13; a full run still to     |
+|      | routed, clock-layer or flat-timing figure    |          | record of trial s13, and the text now    | come.                              |
+|      | shows the spine with the trunk route meeting |          | makes the settings default only after a  |                                    |
+|      | the rule or the skew limits.                 |          | full run shows the rule, the budgets and |                                    |
+|      |                                              |          | flat timing met. Open.                   |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V60  | Review of section 8.1: pin windows of one    | serious  | Holds as a risk, not measured. The pass  | Trial s13f, to be counted by       |
+|      | net 1 to 1.5 um apart touch, so the trunk    |          | itself left 752.7 um below M6 in trial   | scripts/check_routed.tcl.          |
+|      | pass can join two pins on M2 to M4 outside   |          | s13f, since the router did not honour    |                                    |
+|      | the rule's 1 um; section 9.2 states the      |          | the obstructions, and the setting stays  |                                    |
+|      | exemption for the partition only.            |          | off. Open.                               |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V61  | Review of section 8.1: how the kept trunk    | moderate | Holds. eco.tcl destroys and reroutes the | Trial s13f's ECO stage.            |
+|      | wires survive the ECO rounds is not stated;  |          | wires of every net it touches, without   |                                    |
+|      | an ECO reroute of a clock net loses the      |          | the trunk pass. Open while the setting   |                                    |
+|      | obstructions.                                |          | stays off.                               |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V62  | Review of section 8.1: 'the groups arrive    | moderate | Fixed in the text, which now says the    | Trial s13, tree stage.             |
+|      | together by construction' is unsupported,    |          | groups come close but not equal and some |                                    |
+|      | since a gated path is not four like buffers  |          | still need delay.                        |                                    |
+|      | and 85 delay buffers were still needed.      |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V63  | Review of section 8.1: the 18 ps threshold   | moderate | Holds. The threshold was chosen from the | Trial s13.                         |
+|      | for raising a gate is not justified, a       |          | gated groups' spread in s13b, not        |                                    |
+|      | raised driver loads the input net of two     |          | derived. Open.                           |                                    |
+|      | taps, and the trim loses the tap level.      |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V64  | Review of section 8.2: the spine makes the   | serious  | Holds. In s13e the routed trim read      | Trial s13e.                        |
+|      | north groups about 31 ps earlier, so the     |          | 121.2 ps and 88.5 ps after its pass,     |                                    |
+|      | partition pins may end late and get no       |          | above its target of 80 ps. Open.         |                                    |
+|      | delay; no s13 column in table 10.            |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V65  | Review of sections 8.1 and 8.2: the common   | serious  | Holds. Flat timing was not run on the    | A full run with the spine.         |
+|      | path of the strip-to-partition paths, the    |          | trial. Open.                             |                                    |
+|      | insertion outside it under 5% OCV and the    |          |                                          |                                    |
+|      | flat setup and hold margins of the new tree  |          |                                          |                                    |
+|      | are not stated.                              |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V66  | Review of section 8.1: table 9 does not show | moderate | Fixed in the text for the length. Table  | Trial s13, tree stage.             |
+|      | the spine, and its root net runs about 144   |          | 9 keeps the default tree until the spine |                                    |
+|      | um each way, longer than the north tree's    |          | is the default.                          |                                    |
+|      | 100 um between buffers.                      |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V67  | Review of section 8.1: 'neither is on until  | moderate | Fixed in the text, which names the top's | Trial s13.                         |
+|      | a full run signs off with it' cannot be met  |          | own conditions. The partition's trunks   |                                    |
+|      | while the partition's rule is unmet.         |          | are routed first in a trial of their     |                                    |
+|      |                                              |          | own.                                     |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| V68  | Review of section 8.2: the port skew of      | minor    | Holds. Not measured in the trial. Open.  | A full run with the spine.         |
+|      | clk_core on the spine is not given.          |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+

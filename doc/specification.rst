@@ -748,6 +748,38 @@ land on a full M6. Run R6 left 1,398.1 um on 180 nets after its ECO
 stage. The yield rule on the tree's layers therefore stays unmet with this
 setting too.
 
+Two more settings, both off by default, change the structure itself
+(trial s13 on R8's placement). With ``ILV_NORTH_TREE=spine`` the north tree
+is a balanced spine instead of the builder's tree: the strip is cut into
+eight sections of 71.8 um, and from the root beside the trunk's end a
+binary tree along the strip's middle row feeds a tap at the middle of each
+section. A clock gate hangs on its section's tap through its own driver,
+and free registers hang on a driver, a group buffer, a branch buffer of at
+most three leaves and leaf buffers of at most 12 registers, so every group
+is four cells below its tap. A gated group's four cells are not four like
+buffers, so the groups come close together but not equal, and some still
+need delay. A gate still 18 ps or more late at SS moves up onto its
+tap's input net, and early free leaves are delayed together ahead of their
+group or branch buffer before any leaf is delayed alone. On R8's placement
+the groups spanned 622.4 to 651.2 ps at SS against 653.2 to 689.7 ps for
+the builder's tree of the same placement (the figures of R3's tree stage),
+with 79 single delay buffers and 6 shared ones against 251, none of them
+in the strip's top rows, and the tree's guides off M6 and M7 fell from
+1,454.1 um on 34 nets to 320.9 um on 12. With ``ILV_TRUNK_ROUTE=1`` the
+nets above the leaf level are detailed-routed alone at the end of the
+global-route stage, with M2 to M5 obstructed everywhere but within 0.9 um
+of their pins, and the detailed route keeps those wires and routes the
+signals round them. Routed alone without the obstructions the spine still
+ran 1,412.6 um below M6, because the detailed router takes M4 past the M7
+straps even where free M6 tracks pass them, and with the obstructions
+752.7 um, partly on M4 inside them, which the router did not honour
+(trial s13f), so this setting does not yet do what it is for. The spine's root net
+runs about 144 um to each of its two first buffers, longer than the north
+tree's 100 um between buffers. The results of both settings through
+detailed routing are in the run record of trial s13. Neither is on by
+default until a full run shows with it the clock-layer rule, the skew
+budgets of section 8.2 and flat timing met on the routed database.
+
 Where two pins of a net above the leaf level stand in the same or in
 touching gcells, the pins' own guides meet, and the detailed router can join
 the pins below M6 there. On R3's placement 118 of the 409 nets above the

@@ -50,6 +50,8 @@ R7    3fe2612  ilv_top      trim, ECO, GDS     +37.3     0         +2.3      0  
 s12   3fe2612  ilv_channel  routed (trial)     -         -         -         -         0      10,194
 R8    25a5402  ilv_channel  routed, GDS        +44.0     0         +2.8      0         0      10,194
 R8    25a5402  ilv_top      trim, ECO, GDS     +37.3     0         +2.3      0         0      140,139
+s13   c7fe801  ilv_top      global route       +0.8 grt  -         +3.9 grt  0         -      140,139
+s13e  c7fe801  ilv_top      routed (trial)     -         -         -         0         0      140,139
 ====  =======  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).
@@ -117,3 +119,9 @@ F4    bc335bc  ``--only lock,design,bench,coverage,         top: bench passed, l
                                                             100%, branches 100%, mutants 27 of 30 and 19 of
                                                             20, the four survivors equivalent after reset
 ====  =======  ===========================================  ==================================================
+Trial s13 (``s13.rst``) builds the north strip's tree as a balanced spine
+(``ILV_NORTH_TREE=spine``) on R8's placement; its row gives the slacks
+after the global-route stage. s13e adds the clock guides and gives the
+detailed route's router violations; its tree lay 408.5 um off M6 and M7 on
+103 nets before the ECO stage. The tree routed first under obstructions
+(``ILV_TRUNK_ROUTE=1``, s13f) left 752.7 um below M6 in its own pass.

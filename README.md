@@ -161,7 +161,15 @@ into `u_channel_1`, so the setting stays off.
 Guided straight along M7 (`ILV_CROSSING_GUIDES=1`, trials s11x and s11y), no
 crossing leaves M7 over the other row, but the ingress branches crowd the
 north strip and one pin stays over its slew limit after the ECO stage, so
-that setting stays off too. Flat timing's setup across the hierarchy meets
+that setting stays off too. A redesign of the top's north tree as a
+balanced spine along the strip (`ILV_NORTH_TREE=spine`, trial s13 in
+`runs/s13.rst`) cut the delay buffers from 266 to 96, none of them in the
+strip's top rows, and with the guides on left 408.5 um of the tree off M6
+and M7 on 103 nets after detailed routing; its clock trim then read 88.5 ps
+of hierarchy skew against its target of 80 ps, and no full run or flat
+timing has been made with it, so it stays off. Routing the tree first
+under obstructions (`ILV_TRUNK_ROUTE=1`) did not keep it on its layers.
+Flat timing's setup across the hierarchy meets
 its requirement by 0.8 ps at SS. The causes are in `runs/r7.rst`, `runs/r6.rst`,
 `runs/r5.rst`, `runs/r4.rst`, `runs/r3.rst` and Leedsichthys-ILV design
 review, rows I14 to I26 and V17 to V51.
