@@ -13,21 +13,7 @@ set block        [ord::get_db_block]
 set master       [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set cluster_size 8
 
-# Registers split in halves across the longer side of their box until each
-# part holds at most the cluster size
-proc bisect {points size} {
-  if {[llength $points] <= $size} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                 [bisect [lrange $sorted $half end] $size]]
-}
+source [file join [file dirname [info script]] bisect.tcl]
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {

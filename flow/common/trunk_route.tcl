@@ -2,18 +2,18 @@
 # trunk_route.tcl  Clock trunks routed first on their own layers, then kept
 # ==========================================================================
 
-# Sourced by each level's trunk stage after its global route. The detailed
+# Sourced by grt_hold.tcl after the top's global route. The detailed
 # router takes a net above the leaf level below its layers wherever two
 # vias cost less than a hop: routed alone, with no signal net in the way,
 # the top's strip trunks still left M6 for M4 at each M7 supply strap and
 # ran there for up to 93 um. Here the trunks are detailed-routed alone
 # while every layer below their range is obstructed but for a window round
-# each of their pins, the pins' via stacks and landings, so the router has
-# no other way. The detailed route that follows keeps a net's existing
-# wires as its initial routing and routes the signals round them; it
-# reroutes a trunk only where a violation involves it. Writing the wires
-# again as FIXED would stop that too, but the wire decoder's patch records
-# (getRect) cannot be read from Tcl.
+# each of their pins, to leave the router no other way, and the detailed
+# route that follows keeps their wires as initial routing. In trial s13f
+# the router still laid 752.7 um of the tree on M4 and M5, partly inside
+# these obstructions, with no violation reported, so the setting that
+# calls this stays off. Writing the wires again as FIXED was not possible,
+# since the wire decoder's patch records (getRect) cannot be read from Tcl.
 
 proc trunk_route_nets {is_trunk} {
   set nets {}

@@ -191,7 +191,7 @@ export ILV_DELAY_AT          ?= driver
 # in runs R1 to R8, or the balanced spine of north_spine.tcl (spine), eight
 # taps 71.8 um apart with every group four cells below its tap. Trial s13 on
 # R8's placement: groups 622.4 to 651.2 ps at SS after 85 delay buffers
-# (R8: 649.2 to 690.4 ps after 186), and 12 nets of the tree with 320.9 um
+# (R8: 653.2 to 689.7 ps after 251), and 12 nets of the tree with 320.9 um
 # of guides off M6 and M7 at global routing (R8: 34 nets, 1,454.1 um).
 export ILV_NORTH_TREE        ?= builder
 
@@ -228,7 +228,8 @@ export ILV_CROSSING_GUIDES   ?= 0
 # every layer below M6 obstructed but for a window round each of its pins,
 # and the detailed route keeps those wires (trunk_route.tcl), when this is
 # 1. Routed alone without the obstructions the tree still ran 1,412.6 um
-# below M6 on 130 nets (trial s13).
+# below M6 on 130 nets, and with them 752.7 um on 107, partly inside the
+# obstructions, which the router did not honour (trial s13f).
 export ILV_TRUNK_ROUTE       ?= 0
 
 # The legalizer's reach of DETAIL_PLACEMENT_ARGS, which the flow passes

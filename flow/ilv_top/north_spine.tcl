@@ -78,21 +78,7 @@ foreach iterm $north_sinks {
   }
 }
 
-# Points split in halves across the longer side of their box until each
-# part holds at most size of them
-proc split_points {points size} {
-  if {[llength $points] <= $size} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set along  [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$across >= $along ? 1 : 2}] $points]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                 [split_points [lrange $sorted $half end] $size]]
-}
+source [file join [file dirname [info script]] .. common bisect.tcl]
 
 proc centre_of {points} {
   set xs [lmap point $points {lindex $point end-1}]
@@ -112,16 +98,16 @@ set leaves      0
 set branches    0
 set groups      0
 dict for {section points} $free {
-  set clusters [split_points $points $leaf_size]
+  set clusters [bisect $points $leaf_size]
   set heads {}
   foreach cluster $clusters {
     lappend heads [list $cluster {*}[centre_of $cluster]]
   }
-  foreach group [split_points $heads $group_size] {
+  foreach group [bisect $heads $group_size] {
     set spot   [centre_of $group]
     set driven [spine_buffer clock_north_drive_$groups [lindex $taps $section] $spot]
     set group_net [spine_buffer clock_north_group_$groups $driven $spot]
-    foreach branch [split_points $group $branch_size] {
+    foreach branch [bisect $group $branch_size] {
       set branch_net [spine_buffer clock_north_branch_$branches $group_net [centre_of $branch]]
       foreach head $branch {
         set leaf_net [spine_buffer clock_north_leaf_$leaves $branch_net [lrange $head 1 2]]
