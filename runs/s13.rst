@@ -150,9 +150,12 @@ stage's database, where only the tree is routed, gave:
 351.8 um, y 194.34 to 194.88 um, found again by the same procedure on the
 same database), yet the router reported no violation. So the detailed
 router of this installation did not treat these database obstructions as
-blockages for the nets it routed; why was not traced. The signals' detailed
-route of ``s13f`` was still running when this record was written, and its
-figure is not given.
+blockages for the nets it routed; why was not traced. The signals'
+detailed route that followed ended with 0 violations and kept the tree's
+wires as the pass had laid them (the same longest entries), with
+764.055 um off M6 and M7 on 107 nets in all. Its clock trim read 143.1 ps
+of hierarchy skew on the routed wires (``s13e``: 121.2 ps); the ECO stage
+of ``s13f`` is not reported.
 
 A first attempt wrote the trunks' wires again as FIXED, so that the
 detailed router could not rip them up, but the wire decoder's patch
@@ -171,6 +174,6 @@ routing.
   figures come from the project's check.
 - ``ILV_TRUNK_ROUTE=1`` did not do what it is for: the router put 752.7 um
   of the tree below M6 under the pass's own obstructions. Its cause was not
-  traced, and ``s13f``'s full route and ECO stage are not reported.
+  traced, and ``s13f``'s ECO stage is not reported.
 - Flat timing, the port skew and the FF corner were not measured on any
   trial database (design review, rows V59 to V68).
