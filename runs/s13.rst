@@ -150,7 +150,16 @@ stage's database, where only the tree is routed, gave:
 351.8 um, y 194.34 to 194.88 um, found again by the same procedure on the
 same database), yet the router reported no violation. So the detailed
 router of this installation did not treat these database obstructions as
-blockages for the nets it routed; why was not traced. The signals'
+blockages for the nets it routed. A likely cause, not tested in this
+trial: ``grt_hold.tcl`` calls ``pin_access`` before its global route, which
+makes the router read the design in that session, before the obstructions
+exist, and a router that reads the design's obstructions once a session
+then routes the pass without them. The same pass run earlier in a session
+of its own on ``s13e``'s global-route database fits this: it had 825
+violations after its first iteration and 1 after its twelfth, where the
+pass inside ``grt_hold.tcl`` ended with 0, but that session stopped before
+writing its database (the FIXED rewrite below), so its wires were not
+checked. The pass in an OpenROAD session of its own is the next step. The signals'
 detailed route that followed ended with 0 violations and kept the tree's
 wires as the pass had laid them (the same longest entries), with
 764.055 um off M6 and M7 on 107 nets in all. Its clock trim read 143.1 ps
@@ -173,7 +182,7 @@ routing.
 - The guide count of section 3 comes from a scratch script; the routed
   figures come from the project's check.
 - ``ILV_TRUNK_ROUTE=1`` did not do what it is for: the router put 752.7 um
-  of the tree below M6 under the pass's own obstructions. Its cause was not
-  traced, and ``s13f``'s ECO stage is not reported.
+  of the tree below M6 under the pass's own obstructions, probably because
+  the router had read the design before they existed (section 5), and ``s13f``'s ECO stage is not reported.
 - Flat timing, the port skew and the FF corner were not measured on any
   trial database (design review, rows V59 to V68).

@@ -11,8 +11,9 @@
 # each of their pins, to leave the router no other way, and the detailed
 # route that follows keeps their wires as initial routing. In trial s13f
 # the router still laid 752.7 um of the tree on M4 and M5, partly inside
-# these obstructions, with no violation reported, so the setting that
-# calls this stays off. Writing the wires again as FIXED was not possible,
+# these obstructions, with no violation reported, probably because
+# grt_hold.tcl's pin_access had made the router read the design before
+# they existed, so the setting that calls this stays off. Writing the wires again as FIXED was not possible,
 # since the wire decoder's patch records (getRect) cannot be read from Tcl.
 
 proc trunk_route_nets {is_trunk} {
