@@ -172,8 +172,8 @@ cycle, and then one for every word that the channel takes. The framer may send
 one word a cycle in all, one for each credit that it has sampled and not used.
 A word without a credit is dropped and flagged. The full rules are given in
 Leedsichthys-ILV interface, section 3.1. With 4 credits a channel keeps its
-rate while the credit loop is shorter than 128 cycles (116 ns), of which the
-block takes about 5 cycles.
+rate while the framer sends each word at most 120 cycles after the credit
+pulse that it uses (Leedsichthys-ILV specification, section 10.3).
 
 4.3 Frame controller
 --------------------

@@ -60,11 +60,15 @@ delay lines (256 cycles after its partition reset ends), the core domain is
 * ``ing_active`` is low, no ``ing_credit`` pulse is driven and every ingress
   word is dropped.
 * ``egr_slot``, ``egr_mark`` and ``egr_row0`` are zero from 8 cycles after the
-  reset is asserted until it ends. During the clearing the egress carries idle symbols (value 0).
+  reset is asserted until it ends. From the release to the first ``egr_row0``
+  pulse each egress cycle is zero or an idle symbol, and from that pulse to
+  the end of the clearing the egress carries idle symbols (value 0).
 * An AHB-Lite access to a core-domain register (``SNAP``) gets an ERROR
   response. Every fabric-domain register keeps working.
 * ``STATE.CORE_READY`` reads 0. ``STATE.APPLIED`` reads 0 from the first
   fabric cycle in which the core reset is seen.
+* Status events that have not reached ``STATUS`` when the reset is asserted
+  may be lost.
 
 When the core domain becomes ready, the configuration transfer of section 4.3
 starts again with the current value of ``CTRL.ENABLE``, so the applied
@@ -81,7 +85,8 @@ configuration and status handshakes. When the fabric leaves reset, the
 configuration transfer starts again with ``CTRL.ENABLE`` = 0, so every channel
 is disabled after the codeword that it is sending. Status events that occur in
 the core domain while the fabric is in reset are lost. Ingress, the partitions
-and egress keep working.
+and egress keep working. A fabric reset does not change ``STATE.CORE_READY``,
+so ``SNAP`` is answered normally from the first cycle after it.
 
 3 Top ports
 ===========
@@ -132,8 +137,8 @@ ready signal. Flow is controlled by credits:
    credit. ``ing_active`` falls within 4 cycles of ``rst_core_n`` being
    asserted, and rises once every partition has cleared its delay lines.
 2. After ``ing_active`` rises, the block returns 4 credits for each channel,
-   as pulses on ``ing_credit[c]``, at most one per cycle and channel. The first
-   is driven no earlier than the cycle in which ``ing_active`` is first high.
+   as pulses on ``ing_credit[c]`` in the 4 cycles that follow the first cycle
+   in which ``ing_active`` is high.
 3. Afterwards, one credit pulse is driven for every word that the partition of
    channel c takes from its ingress FIFO.
 4. The framer may send one word on channel c for each credit pulse that it has
@@ -215,11 +220,13 @@ Both ports carry the 100 MHz shift clock in mode ``shift``.
 
 The AHB-Lite slave is 32 bits wide and decodes ``ahb_addr[11:2]``. Fabric
 registers answer with no wait state. Every transfer of size word (``ahb_size``
-= 2) is supported. A write of another size is ignored and answered with ERROR.
-A read of another size returns the whole word. An ERROR response takes two
-cycles (``ahb_readyout`` = 0 with ``ahb_resp`` = 1, then both 1), as AHB-Lite
-requires. An unmapped address reads 0 and ignores writes, with an OKAY
-response. IDLE and BUSY transfers get OKAY with no effect.
+= 2) is supported. A write of another size, to any address, is ignored and
+answered with ERROR. A read of another size returns the whole word. An ERROR
+response takes two cycles (``ahb_readyout`` = 0 with ``ahb_resp`` = 1, then
+both 1), as AHB-Lite requires. An unmapped address reads 0 and ignores word
+writes, and a word write to a read-only register is ignored, each with an OKAY
+response. IDLE and BUSY transfers get OKAY with no effect. A read returns the
+register as it stands in its data phase, so it sees every earlier write.
 
 The register map is given in table 3.
 
@@ -250,8 +257,11 @@ Unlisted bits read 0. Every register but ``SNAP`` is in the fabric domain.
 because no codeword is complete. ``STATUS.CREDIT_ERR[c]`` is set when a word
 for channel c is dropped (section 3.1). Both are sticky and cleared by writing
 1. If a write of 1 and a new event of the same bit meet in one cycle, the bit
-stays set. Events reach ``STATUS`` within 16 ``clk_ahb`` cycles. Several events
-of one bit in that time set it once.
+stays set. Events reach ``STATUS`` within 16 ``clk_ahb`` cycles, counted for
+``CREDIT_ERR`` from the ``clk_core`` edge that samples the dropped word at the
+pins, and for ``UNDERFLOW`` from the bank read of the idle symbol, 13 cycles
+before its zero-delay egress cycle. Several events of one bit in that time set
+it once.
 
 4.2 Codeword counters
 ---------------------
@@ -260,7 +270,8 @@ Each channel has a 32-bit core-domain counter of codewords whose first symbol
 has been read, which wraps and restarts at 0 after a core reset. A write to
 ``SNAP`` sets ``STATE.SNAP_BUSY``, captures all eight counters in one
 ``clk_core`` cycle, copies them into ``COUNT0`` to ``COUNT7`` and clears
-``SNAP_BUSY``. A codeword start in the capture cycle is not included in that
+``SNAP_BUSY``, within 16 ``clk_ahb`` cycles of the write while the core domain
+is ready. A codeword start in the capture cycle is not included in that
 snapshot. A ``SNAP`` write while ``SNAP_BUSY`` is set is taken with no further
 effect. While the core domain is not ready, an access to ``SNAP`` gets ERROR
 and a running snapshot is abandoned (``SNAP_BUSY`` clears, ``COUNT`` keeps its
@@ -273,9 +284,11 @@ The applied enables live in the core domain. A transfer copies
 ``CTRL.ENABLE`` across by a four-phase handshake and then sets
 ``STATE.APPLIED``. A transfer starts on every write to ``CTRL`` and whenever
 either domain leaves reset. ``STATE.CFG_BUSY`` is 1 while a transfer runs or
-waits. A write to ``CTRL`` during a transfer does not disturb it. Another
-transfer follows with the newest value, so the applied enables always end equal
-to ``CTRL.ENABLE``. A transfer completes within 16 ``clk_ahb`` cycles.
+waits. A transfer waits while the core domain is not ready, so ``CFG_BUSY``
+reads 1 from the second cycle in which ``STATE.CORE_READY`` reads 0. A write
+to ``CTRL`` during a transfer does not disturb it. Another transfer follows
+with the newest value, so the applied enables always end equal to
+``CTRL.ENABLE``. A transfer completes within 16 ``clk_ahb`` cycles.
 
 4.4 Interrupt
 -------------
@@ -313,4 +326,6 @@ Port                  Dir    Edge   Function
 
 ``in_ready`` is low while ``rst_n`` is asserted and during the clearing. The
 partition drives its egress 10 cycles after the bit-interleaver read, and the
-top's egress retiming adds 3 stages.
+top's egress retiming adds 3 stages. The cycles of ``sts_codeword`` and
+``sts_underflow`` are given in the Leedsichthys-ILV specification, section
+3.3.

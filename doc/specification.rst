@@ -45,8 +45,9 @@ The partition has one clock domain, ``clk_core``. The top adds the fabric
 domain, ``clk_ahb``, which holds the AHB-Lite slave and the fabric halves of the
 crossings, all at the west end of the north strip. Mode ``func``
 (``scan_en`` = 0, ``scan_mode`` = 0) runs the clocks at 0.909 ns and 2.5 ns. In
-mode ``shift`` (both 1) both clock ports carry the tester's 100 MHz clock and
-are timed as one clock, so that a chain may hold flip-flops of both domains.
+mode ``shift`` (both 1) both clock ports carry the tester's 100 MHz clock. They
+are timed as two clocks, as in ``func``, with the same crossing bounds, so each
+scan chain holds flip-flops of one domain.
 
 
 2.2 Reset structure
@@ -109,7 +110,7 @@ Reset         Path                                              Stages          
 ============  ================================================  ======================  =======
 rst_core_n    synchronizer, pipeline, partition flip-flops      0 + 2 + 1 clk_core      2.7 ns
 rst_core_n    the above, then the egress retiming flushed       6 clk_core              5.5 ns
-rst_core_n    ready register, fabric synchronizer and clear     1 clk_core + 4 clk_ahb  10.9 ns
+rst_core_n    ready register, fabric synchronizer and clear     3 clk_core + 4 clk_ahb  12.7 ns
 rst_ahb_n     fabric flip-flops                                 1 clk_ahb               2.5 ns
 rst_ahb_n     core synchronizer and clear                       4 clk_core              3.6 ns
 ============  ================================================  ======================  =======
@@ -119,9 +120,8 @@ in the receiver's synchronizer within 3 receiving cycles. The receiver's copy of
 the reset is released at least 2 receiving cycles after the reset ends and
 therefore covers that settling for any reset of one ``clk_ahb`` cycle or more.
 
-The longest path is 10.9 ns. The minimum length of each reset is 20 ns, which is
-8 ``clk_ahb`` cycles and 22 ``clk_core`` cycles, and leaves 9.1 ns of margin,
-more than 3 ``clk_ahb`` cycles.
+The longest path is 12.7 ns. The minimum length of each reset is 20 ns, which is
+8 ``clk_ahb`` cycles and 22 ``clk_core`` cycles, and leaves 7.3 ns of margin.
 
 2.5 Reset and crossing timing
 -----------------------------
@@ -135,10 +135,11 @@ the core-domain ``ilv_sync`` is excepted, as a crossing.
 ``rst_core_n`` is an asynchronous input that reaches only the reset pins of
 ``ilv_reset_sync``, whose stages resolve its release. Every path between
 ``clk_core`` and ``clk_ahb`` ends at the first stage of an ``ilv_sync`` or at a
-register whose data a four-phase handshake holds stable. These paths and the two
-reset branches are bounded by ``set_max_delay`` of one ``clk_core`` period
-without clock latency, and their hold checks are removed. No clock groups are
-set, because they would remove the bound.
+register whose data a four-phase handshake holds stable. These paths and the
+branch of ``rst_core_n`` are bounded by ``set_max_delay`` of one ``clk_core``
+period, and the branch of ``rst_ahb_n`` into the core synchronizer by 2,500 ps,
+one ``clk_ahb`` period, each without clock latency. Their hold checks are
+removed. No clock groups are set, because they would remove the bound.
 
 3 Partition ``ilv_channel``
 ===========================
@@ -195,11 +196,18 @@ position 2c and bit 8c+4+b at position 2c+1 in one masked write. A half is
 The writer fills a half in 1,890 cycles and the reader empties it in 3,780, one
 symbol a cycle. The reader starts a codeword only when its half is complete and
 ``cfg_enable`` is 1 at the codeword boundary, and a disable lets the current
-codeword finish. The writer starts a half only after the reader has left it.
-Without a complete codeword the reader sends idle symbols of value 0, which are
-not marked. ``sts_underflow`` pulses for each idle symbol while ``cfg_enable``
-and ``sts_active`` are 1, and ``sts_codeword`` pulses when symbol 0 of a
-codeword is read.
+codeword finish. An enabled reader that is sending idle symbols starts the
+codeword in the cycle in which its half becomes complete, and its
+``sts_codeword`` pulse comes 15 to 45 cycles after the partition takes the
+block's last word at its ports. The writer starts a half only after the reader
+has left it. Without a complete codeword the reader sends idle symbols of
+value 0, which are not marked.
+
+``sts_codeword`` pulses for symbol 0 of each codeword and ``sts_underflow`` for
+each idle symbol. Both are driven from edge E-1 of table 2, with the read
+address, 11 cycles before the symbol's ``out_mark`` or zero-delay ``out_slot``
+cycle. ``sts_underflow`` in cycle n counts an idle symbol when ``cfg_enable``
+was 1 in cycle n-2 and ``sts_active`` in cycle n-1.
 
 3.4 Bit interleaver
 -------------------
@@ -419,10 +427,10 @@ flags a word beyond the count.
 the assertion of a core reset until every partition has cleared its delay lines.
 While it is low the ingress returns no credit, drops all words and holds each
 count at zero and each FIFO empty, and the framer sends nothing and zeroes its
-credits. After it rises the ingress returns 4 credits a channel, one a cycle,
-the first no earlier than the first cycle in which ``ing_active`` is high. A
-core reset alone therefore leaves no stale credit in the framer. The framer's
-rules are given in Leedsichthys-ILV interface, section 3.1.
+credits. After it rises the ingress returns 4 credits a channel, one a cycle.
+A core reset alone therefore leaves no stale credit in the framer. The
+framer's rules, and the cycles of the first credits, are given in
+Leedsichthys-ILV interface, section 3.1.
 
 7 Floorplan
 ===========
@@ -1139,9 +1147,12 @@ A channel needs 7,526 information bits per 3,780 cycles, about 2 bits a cycle or
 one word every 32.1 cycles. The eight channels need 16 bits a cycle, a quarter
 of the 64-bit ingress bus. A partition can take a word every 16 cycles, twice
 its mean need. A half is refilled in 1,890 cycles while the other is read in
-3,780. With 4 credits a channel keeps its rate while the credit loop is shorter
-than 4 x 32.1 = 128 cycles (116 ns). The block's registers take about 5 cycles
-of the loop, and the rest is the framer's.
+3,780. The credit loop runs from a credit pulse to the pulse returned for the
+word sent on it. With 4 credits a channel keeps its rate while the loop is at most
+4 x 32.1 = 128 cycles (116 ns). The block takes 8 of these cycles, from the
+cycle in which the word is on ``ing_data`` to its credit pulse, when the FIFO
+is empty and the partition waits for words. The framer therefore has at most
+120 cycles from a credit pulse to the word that uses it.
 
 A channel sends 20 slots a cycle, 20 x 1.1 GHz = 22 Gslot/s, as long as a
 complete codeword is always waiting, and the block sends 176 Gslot/s. The
