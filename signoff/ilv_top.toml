@@ -131,6 +131,8 @@ reason = "the counter snapshot stays still until the synchronised acknowledge, a
 
 [[crossing]]
 scheme = "static"
-from   = ["u_channel_*.out_slot"]
-to     = ["u_egress.g_channel[*].stage"]
+from   = ["u_channel_*.out_slot[16]", "u_channel_*.out_slot[17]",
+          "u_channel_*.out_slot[18]", "u_channel_*.out_slot[19]"]
+to     = ["u_egress.g_channel[*].stage[16]", "u_egress.g_channel[*].stage[17]",
+          "u_egress.g_channel[*].stage[18]", "u_egress.g_channel[*].stage[19]"]
 reason = "slots 16 to 19 are guard slots, tied low inside the partition, so their retiming flops never change"
