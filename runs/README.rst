@@ -52,6 +52,7 @@ R8    25a5402  ilv_channel  routed, GDS        +44.0     0         +2.8      0  
 R8    25a5402  ilv_top      trim, ECO, GDS     +37.3     0         +2.3      0         0      140,139
 s13   c7fe801  ilv_top      global route       +0.8 grt  -         +3.9 grt  0         -      140,139
 s13e  c7fe801  ilv_top      routed (trial)     -         -         -         0         0      140,139
+R9    46364e1  ilv_channel  routed, GDS        +44.0     0         +2.8      0         0      10,194
 ====  =======  ===========  =================  ========  ========  ========  ========  =====  ===============
 
 Records of the runs are in the files named after them (``p1.rst`` and so on).
@@ -125,3 +126,6 @@ after the global-route stage. s13e adds the clock guides and gives the
 detailed route's router violations; its tree lay 408.5 um off M6 and M7 on
 103 nets before the ECO stage. The tree routed first under obstructions
 (``ILV_TRUNK_ROUTE=1``, s13f) left 752.7 um below M6 in its own pass.
+R9 builds both levels again on a machine with no earlier result, signs off
+the partition and runs the top's crossing check with the entry of the guard
+slots narrowed (``r9.rst``); the top's full sign-off was not run on it.
