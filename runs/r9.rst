@@ -20,10 +20,10 @@ so the entry would also have waived a live slot, ``out_mark`` or
 partition, into ``stage[16]`` to ``stage[19]`` of each channel, which are
 the first-stage flops of those bits.
 
-Run R9 built both levels from the checkout at commit 46364e1, whose RTL and
-flow files equal those of 403d127 and 93a1f43, on a machine that held no earlier result, in
-the repository's checkout with ``build/`` empty, by ``make all`` at the
-default thread counts (8 for the partition, 10 for the top). The crossing
+Run R9 built both levels by ``make all`` in a checkout of commit 46364e1,
+whose RTL and flow files equal those of 403d127 and 93a1f43, with ``build/``
+empty on a machine that held no earlier result, at the default thread counts
+(8 for the partition, 10 for the top). The crossing
 check then ran with the narrowed entry, on the top's global-route database
 while the detailed route ran, and on the final database.
 
